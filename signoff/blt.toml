@@ -1,0 +1,26 @@
+include = "signoff/blt.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/blt/synth.v"
+odb = "build/blt/6_final.odb"
+gds = "build/blt/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["model/fakeram_256x128.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/blt_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/blt_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chained by location after global placement"
