@@ -8,7 +8,7 @@ with bilinear magnification, flips and format conversion. The pixel backend
 writes attachments directly between blits. Each command returns one completion
 token. This document specifies what is seen at the ports, in enough detail to
 verify the block from it. The block's structure, floorplan and clocking are in
-the specification (``doc/spec.rst``).
+the "Tile blit engine specification".
 
 Ports
 -----
@@ -279,7 +279,9 @@ CONFIG waits until every earlier command has completed and every earlier
 pixel backend write has landed, then resets the slot table as tabled above and
 the ring write pointer to 0. Unless ``A + R = 7`` with both at least 1, it
 returns BAD_CONFIG and changes nothing. Tile memory contents stay, but the
-attachments now name other slots.
+attachments may now name other slots. For example, after an in-place blit of
+attachment 0 has moved it to slot 7, a CONFIG maps attachment 0 back to slot 0,
+and the blit's result in slot 7 is no longer visible.
 
 LOAD payload
 ~~~~~~~~~~~~
@@ -486,7 +488,7 @@ where requests meet on one location follow from this rule:
      - The second reads the first one's result
    * - An in-place blit and a later STORE or pixel backend write of the attachment
      - They use the new location and see the blit's result
-   * - A pixel backend write to an attachment not below ``A``
+   * - A pixel backend write to an attachment not below ``A``, or to word 4 to 7 of an RGB565 attachment
      - The write is accepted and dropped
 
 Two commands on different locations run side by side. Loads, stores, pixel

@@ -1,0 +1,170 @@
+Design review
+=============
+
+The architecture plan was reviewed before any design work, from the
+requirements and the plan alone. The review worked concrete cases through the
+plan step by step (area and pins against the floorplan, timing budgets across
+corners, the clock and power plans, and the block's own hazards), recomputed
+its budgets and kept only faults that a failing case shows. Rows R1 to R11 come
+from that review. Rows R12 to R17 come from a second review of the plan after
+the interface had changed its ordering rules. Every fix is now part of the
+specification.
+
+The last column names the run that covers each case. The bench runs are
+``+test=NAME`` runs of the top-level testbench, the models run under
+``make model``, and the other entries are reports of the implementation flow
+and the sign-off run. Their results are kept with the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A 1x RGBA8 copy with weight 0 narrowed by ``(v + 2) >> 2`` turns
+       channel 128 (expanded to 514) into 129. 127 of the 256 eight-bit codes,
+       15 of the 32 five-bit codes and RGB10A2 alpha 2 come back one higher.
+     - high
+     - Narrowing rounds ``v (2^n - 1) / 1023`` half up and saturates, which
+       returns every replicated code unchanged.
+     - ``+test=formats`` (1x copies in all four formats, bit for bit)
+   * - R2
+     - The sustained in-place RGB565 flip writes the other half of its own
+       slot. A per-slot scoreboard makes each window read wait for the blit's
+       own writes (250 to 330 permille), and a narrow RGB565 rectangle hangs
+       on its first partial word.
+     - high
+     - Locations are ``{slot, half}`` and a read waits only for writes of
+       older commands.
+     - ``+test=workload`` (sustained_permille at least 875),
+       ``+test=geometry`` (narrow RGB565 rectangles with partial words on
+       both edges)
+   * - R3
+     - After an in-place flip of attachment 0 moves it to the spare slot, a
+       STORE accepted during the blit reads the old slot and backend writes
+       land in the freed slot. An RGB565 attachment has no half to swap to.
+     - high
+     - Table entries are ``{slot, half}``, ``pb_addr`` is translated through
+       the table, and later commands resolve attachments after the swap.
+     - ``+test=inplace`` (STORE and backend writes right after an in-place
+       blit, 32-bit and RGB565)
+   * - R4
+     - An in-place RGBA8 flip of columns 2 to 29 has no word wholly outside
+       the rectangle, so nothing is copied and the partial words 0 and 7 merge
+       stale shadow data.
+     - high
+     - Every word not wholly inside the rectangle is copied, and partial words
+       merge from the original location.
+     - ``+test=geometry`` (in-place 32-bit rectangles that start and end
+       inside a word)
+   * - R5
+     - With attachments in slots 0 to 2 and the ring in 3 to 7, an in-place
+       blit finds no free slot for its shadow while prefetch fills the rest,
+       and the stream hangs.
+     - high
+     - One spare slot outside the ring (``A + R + 1 = 8``). A CONFIG that
+       breaks this returns BAD_CONFIG.
+     - ``model/ordering.m`` deadlock check, ``+test=inplace`` (back-to-back
+       32-bit in-place blits with a full ring), ``+test=errors``
+   * - R6
+     - A STORE stalled by ``st_ready`` has its slot overwritten by the next
+       LOAD. At ring wrap, prefetch overwrites a slot an accepted blit has not
+       read, and lookbacks against the live write pointer name the wrong tile.
+     - high
+     - Every command registers its reads at acceptance, a STORE included.
+       Lookbacks resolve once, at acceptance.
+     - ``model/ordering.m``, ``+test=ordering`` (STORE stalled for 2,000
+       cycles then a LOAD of its slot, load data delayed at ring wrap),
+       ``+test=geometry`` (lookbacks at ring wrap), ``+test=backpressure``
+   * - R7
+     - A reset in mid-transfer leaves stale load beats that a new request
+       takes, a store with no ``st_last``, a command tail parsed as a header,
+       and a ready that rises before the logic behind it leaves reset.
+     - high
+     - Reset leaves at one depth, readies stay low until after the deepest
+       leaf, and load tags, ``st_first`` and a header check field drop or
+       reject cut transfers.
+     - ``+test=reset`` (reset in mid-traffic on each port, transfer in the
+       first cycle after reset)
+   * - R8
+     - A multi-tile blit at 1x that loads two whole neighbor tiles per
+       destination tile is capped by the load port at 2.0 pixels a cycle.
+     - high
+     - Load requests carry a row range and a word range, and only the
+       footprint is loaded.
+     - ``+test=ordering`` (multi-tile ring blits at 1x and 1.5x, with
+       pixels per cycle and load port occupancy), ``+test=workload``
+   * - R9
+     - One lerp (11 x 8 product with rounding) is 770 to 900 ps in LVT at SS
+       against about 735 ps. One stage would need SLVT on most lerp cells,
+       above the 32% cap.
+     - high
+     - Each lerp is two stages. Grant to write is 9 cycles, 10 for RGB565,
+       within the 13-cycle window.
+     - Placed timing at SS, the grant-to-write assertion in every bench run,
+       ``model/pipeline.m``
+   * - R10
+     - The channel was asked to keep 10 um of free rows at each of its two
+       pin faces while also holding G1, but only 8 um of rows lie inside the
+       halos.
+     - medium
+     - A channel budget replaces the rule: G1, its drivers and the hold
+       buffers use about a quarter of the channel rows.
+     - Channel placement density at global placement
+   * - R11
+     - An SRAM clock 60 ps early at SS is only about 32 ps early at FF, and a
+       launching flop 10 ps early then misses the SRAM's 50 ps hold by about
+       10 ps.
+     - medium
+     - The SRAM clock arrives at least 45 ps early at FF (85 to 100 ps at
+       SS), with room for a hold buffer beside each address, ``ce_in`` and
+       ``we_in`` pin.
+     - Clock-tree report of the SRAM clock offset at SS and FF, hold at FF
+       in the sign-off run
+   * - R12
+     - A blit accepted while an in-place blit is still running resolves the
+       attachment through the old slot mapping and reads or writes the wrong
+       slot.
+     - high
+     - The table swaps when the in-place blit is accepted.
+     - ``+test=inplace`` (in-place blits followed at once by stores, backend
+       writes and further in-place blits)
+   * - R13
+     - A prefetch load waits for the blit that will read the slot, while the
+       blit waits for the load's data, and neither moves.
+     - high
+     - A command waits only for older commands, and prefetch loads are
+       commands placed ahead of the blits they serve.
+     - ``+test=ordering``, ``model/ordering.m`` deadlock check
+   * - R14
+     - Writes are not ordered after earlier writes, so a late LOAD into a
+       blit's destination can land under the blit's result.
+     - high
+     - A write waits for older reads and older writes.
+     - ``+test=ordering``, ``model/pipeline.m``
+   * - R15
+     - A ring tile loaded for the footprint of one destination tile lacks
+       words that the next destination tile naming it reads.
+     - medium
+     - The LOAD names its rows and words, and the issuer loads the union of
+       what every tile naming the entry reads.
+     - ``+test=ordering`` (multi-tile streams loading the union of the
+       footprints, across ring wrap)
+   * - R16
+     - After a reset, beats of a request cut by the reset arrive with a tag
+       that the first new request also uses, and land in tile memory.
+     - high
+     - After every reset the first request is a flush with the reserved tag
+       7, and beats are dropped until its last beat.
+     - ``+test=reset``
+   * - R17
+     - An accepted pixel backend write is not ordered against later
+       commands, so a STORE or blit may see or miss it at random.
+     - high
+     - The handshake is the ordering point, and commands wait for older
+       backend writes.
+     - ``+test=ordering``, ``+test=inplace``

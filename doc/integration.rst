@@ -1,0 +1,328 @@
+Integration of the tile blit engine
+===================================
+
+The tile blit engine (``blt``) is delivered as one flat hard macro with a
+single clock, a synchronous reset and full scan. Each GPU core carries one
+instance in its tile buffer. Its ports and their behavior are specified in
+"Interface of the tile blit engine", and its structure in "Tile blit engine
+specification". This note lists what core integration needs to place it,
+connect it and time it. Figures that no run has produced yet are marked
+[pending].
+
+Views
+-----
+
+The Makefile builds every view from the checkout and the installed tools
+([pending: target and output folder]). None of them is kept in the
+repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - Routed layout of the block
+   * - LEF
+     - Abstract with the outline, pins, the monitor hole and the blockages
+   * - Liberty, SS
+     - Timing model at 0.63 V, 100 C
+   * - Liberty, FF
+     - Timing model at the fast corner, for hold
+   * - Netlist
+     - Verilog gate-level netlist after routing, with the scan chains
+   * - SPEF
+     - Extracted parasitics of the routed block
+   * - SDC
+     - Functional and shift mode constraints of the block
+
+Paths to and from the banks are timed with the SRAM's typical-only view under
+a 10% derate, so the SS and FF figures for those paths are estimates. No port
+path passes through a bank.
+
+Outline and pins
+----------------
+
+The block is a rectangle of 1.2:1, width to height. Its core is
+[pending: width x height] um, with 2.16 um more on the west and east and
+3.24 um more on the north and south for the die. The planning estimate of the
+core is 218.1 x 181.8 um. The outline is fixed at RTL freeze.
+
+Pins are on three edges, placed by the flow's floorplan script, and the LEF is
+the reference for their positions. On the west and east edges the pins are
+spread evenly from 2 um inside the top of the core to 2 um inside its bottom,
+in the order of the tables below read from the top down. Each bus is in
+ascending bit index, so ``cmd_data[0]`` lies above ``cmd_data[63]``. These
+pins are on M6 where a bank column lies along the edge and on M4 elsewhere.
+On the north edge the pins are spread from 10% to 90% of the core width, read
+from west to east, on M5.
+
+.. list-table:: West edge, top to bottom (226 pins)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+   * - ``cmd_valid``, ``cmd_ready``
+     - in, out
+     - 1 each
+   * - ``cmd_data``
+     - in
+     - 64
+   * - ``cmd_last``
+     - in
+     - 1
+   * - ``cpl_valid``, ``cpl_ready``
+     - out, in
+     - 1 each
+   * - ``cpl_token``
+     - out
+     - 16
+   * - ``pb_valid``, ``pb_ready``
+     - in, out
+     - 1 each
+   * - ``pb_addr``
+     - in
+     - 11
+   * - ``pb_data``
+     - in
+     - 128
+
+.. list-table:: East edge, top to bottom (351 pins)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+   * - ``ld_req_valid``, ``ld_req_ready``
+     - out, in
+     - 1 each
+   * - ``ld_req_tile``
+     - out
+     - 32
+   * - ``ld_req_rows``, ``ld_req_words``, ``ld_req_tag``
+     - out
+     - 10, 6, 3
+   * - ``ld_valid``, ``ld_ready``
+     - in, out
+     - 1 each
+   * - ``ld_data``
+     - in
+     - 128
+   * - ``ld_tag``, ``ld_last``
+     - in
+     - 3, 1
+   * - ``st_valid``, ``st_ready``
+     - out, in
+     - 1 each
+   * - ``st_data``
+     - out
+     - 128
+   * - ``st_first``, ``st_last``
+     - out
+     - 1 each
+   * - ``st_tile``
+     - out
+     - 32
+
+.. list-table:: North edge, west to east (35 pins)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+   * - ``scan_in``
+     - in
+     - 16
+   * - ``scan_en``
+     - in
+     - 1
+   * - ``clk``
+     - in
+     - 1, at the middle of the edge
+   * - ``rst_n``
+     - in
+     - 1
+   * - ``scan_out``
+     - out
+     - 16
+
+The south edge has no pins. The supply pins ``VDD`` and ``VSS`` are on M9
+(see Power).
+
+Timing at the ports
+-------------------
+
+Every input is captured by a register and every output comes from a register,
+so no path runs through the block from port to port. The budgets are the
+largest input and output delay outside the block, counted from the mean clock
+arrival at the block's registers. The smallest delay is 0 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input and output delay
+     - Driver
+     - Load
+   * - ``pb_``
+     - 310 ps
+     - ``BUFx4_ASAP7_75t_L``
+     - 5 fF
+   * - ``cmd_``, ``cpl_``
+     - 400 ps
+     - ``BUFx4_ASAP7_75t_L``
+     - 5 fF
+   * - ``ld_``, ``st_``
+     - 445 ps
+     - ``BUFx4_ASAP7_75t_L``
+     - 10 fF
+   * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 400 ps
+     - ``BUFx4_ASAP7_75t_L``
+     - 5 fF
+   * - Every port in shift mode
+     - 1.0 ns
+     - ``BUFx4_ASAP7_75t_L``
+     - 5 fF
+
+Clock and reset
+---------------
+
+``clk`` is the only clock. It runs at 1.125 GHz (888.8 ps at SS, 0.63 V,
+100 C) in functional mode and at 200 MHz in scan shift. The block builds its
+own tree from the ``clk`` pin. The insertion delay from the pin to the mean
+register arrival is [pending: clock-tree run] at SS and [pending] at FF, and
+the Liberty views include it. The core's tree must deliver ``clk`` to the
+block's pin early by that amount so that the block's registers meet the
+neighbors' registers at the mean. The SRAMs inside are clocked up to 100 ps
+ahead of the registers, which stays inside the block.
+
+``rst_n`` is synchronous and active low, sampled on ``clk``, and is timed
+like any other input. The block has one clock domain, so a reset resets all
+of it. The behavior at the ports during and after reset (readies low, the
+first transfer after five high edges, the flush load request with tag 7) is
+specified in "Interface of the tile blit engine", section Reset.
+
+Bank mapping
+------------
+
+The eight SRAM macros are instances of ``fakeram_256x128``. Bank ``N`` is the
+instance ``g_bank[N].u_sram.u_macro``. A bank holds the words of every slot
+with ``bank = {y[0], y[1], pw[0]}``, where ``y`` is the row and ``pw`` the
+physical word. Even rows are on the west, odd rows on the east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Instance
+     - Rows, words
+     - Column
+     - Position
+     - Orientation
+   * - 0
+     - ``g_bank[0].u_sram.u_macro``
+     - ``y[1:0] = 00``, even words
+     - west outer
+     - top
+     - MY
+   * - 1
+     - ``g_bank[1].u_sram.u_macro``
+     - ``y[1:0] = 00``, odd words
+     - west outer
+     - bottom
+     - R180
+   * - 2
+     - ``g_bank[2].u_sram.u_macro``
+     - ``y[1:0] = 10``, even words
+     - west inner
+     - top
+     - R0
+   * - 3
+     - ``g_bank[3].u_sram.u_macro``
+     - ``y[1:0] = 10``, odd words
+     - west inner
+     - bottom
+     - MX
+   * - 4
+     - ``g_bank[4].u_sram.u_macro``
+     - ``y[1:0] = 01``, even words
+     - east outer
+     - top
+     - R0
+   * - 5
+     - ``g_bank[5].u_sram.u_macro``
+     - ``y[1:0] = 01``, odd words
+     - east outer
+     - bottom
+     - MX
+   * - 6
+     - ``g_bank[6].u_sram.u_macro``
+     - ``y[1:0] = 11``, even words
+     - east inner
+     - top
+     - MY
+   * - 7
+     - ``g_bank[7].u_sram.u_macro``
+     - ``y[1:0] = 11``, odd words
+     - east inner
+     - bottom
+     - R180
+
+The outer columns are flush with the west and east core edges, and a 12 um
+channel separates each inner column from its outer column. The top macros sit
+against the top of the core and the bottom macros against its bottom. Each
+macro has a 2 um halo. The exact coordinates are set by the flow's floorplan
+script and are [pending: floorplan run].
+
+Monitor keep-out
+----------------
+
+The chip's process and thermal monitor sits inside the block, at the hot spot
+that power management expects. The block leaves a 20 x 20 um hole for it,
+centered at 40% of the core width and 55% of its height, with a 2 um halo.
+Inside the 24 x 24 um of hole and halo the block places no cells and routes
+nothing on M1 to M5. For the planning outline the hole spans x 77.2 to
+97.2 um and y 90.0 to 110.0 um from the core's lower left corner, which lies
+2.16 um and 3.24 um inside the die's. The final figures are
+[pending: floorplan run]. The block's signal wires may cross the hole on M6
+and M7, and its power grid above M5. The monitor's signal and supply
+connections have to reach it from above the block, so the tracks that the
+block leaves free over the hole must be agreed with core integration.
+
+Power
+-----
+
+The supply pins ``VDD`` and ``VSS`` are on M9 and feed an M8 and M9 mesh,
+which connects through M7, M6 and M5 straps to the standard-cell rails and to
+the SRAMs' M4 power pins. The block has no other supply and no power gating.
+
+The static IR-drop limit is 3% of the supply per rail, and the drops of the
+block and of the levels above it add. The block's share is stated as the whole
+3%, measured at its M9 pins, to be split with the level above. The sign-off
+analysis counts 3 mW for each SRAM at one access a cycle (24 mW for the eight)
+and the logic at the activity of the sustained workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Power at the sustained workload
+     - [pending: sign-off run]
+   * - Worst static drop on ``VDD``
+     - [pending: sign-off run]
+   * - Worst static drop on ``VSS``
+     - [pending: sign-off run]
+
+Scan
+----
+
+Every flop of the block is a scan flop on one of 16 chains, from
+``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` is held low in functional mode
+and high in shift mode, and it also enables every clock gate, so the whole
+block shifts. Shift runs at 200 MHz with 1.0 ns input and output delays. The
+SRAMs are not on the chains. The chains are stitched by location after
+placement, so their lengths are known only from the routed netlist:
+[pending: flops per chain].

@@ -1,0 +1,371 @@
+Ordering models
+===============
+
+The order of tile-memory accesses is the part of the block that is easiest to
+get wrong, so we check it in a Murphi model before the RTL of the hazard
+tracker and the arbiter is relied on. ``model/ordering.m`` describes the slot
+table, the hazard tracker, the load, store and blit units, the write queue and
+the pixel backend port as state machines that talk through messages. Every
+message that its receiver does not expect in its current state is an error.
+``make model`` generates the checker with rumur, compiles it with
+``cc -O2 -mcx16`` and runs it with two threads. The run is outside CI.
+
+Message model
+-------------
+
+The issuer sends commands and pixel backend writes in any interleaving. Each
+one takes its place in the order of "Interface of the tile blit engine",
+section Ordering, at its transfer: a command at its last beat, a pixel backend
+write at its own transfer and before a command that moves in the same step.
+At that moment the model also applies it to a reference copy of the slot table
+and of tile memory, taken whole and alone. Data is the position of the writer
+in that order, so every read and every landed write can be compared with the
+reference.
+
+The block side follows the tracker rules. Commands register in order and
+resolve their locations through the slot table (an in-place blit swaps its
+attachment with the shadow at registration). A CONFIG holds back later
+registrations until it applies. An entry starts in unit order when no older
+live write overlaps its reads, no older live read or write overlaps its
+writes, and no older pixel backend write is pending. Loads and stores are
+split into a request, data beats and a completion message, with any delay on
+each. A blit reads its source and merge words, pushes each destination word
+into the write queue after its own merge read, and sends its read release, its
+write release and its completion. Pixel backend writes are handled one at a
+time: translation, then the wait for older live entries, then the bank. Every
+read, load beat and pixel backend write that matches a queued word waits for
+it to be written.
+
+.. list-table:: Sizes
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Slots
+     - 3: one attachment, one ring entry, the spare
+   * - Locations
+     - 6, each slot with two halves
+   * - Attachment format
+     - 32-bit or RGB565, chosen at reset and by each CONFIG
+   * - Commands in a run
+     - 3, each a LOAD into the attachment or the ring, a STORE, an in-place
+       BLIT, a ring BLIT (whole words or with merge reads) or a CONFIG
+   * - Pixel backend writes in a run
+     - 2, to the attachment (either half when it is 32-bit)
+   * - Write queue
+     - 2 words
+   * - Load, store and token ports
+     - 2 messages each, release channel 3
+
+Three commands are the smallest run in which a third command can meet both of
+two overlapping ones, for example an in-place blit, a CONFIG and a STORE.
+
+Properties
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - How it is checked
+     - Result
+   * - Ownership
+     - When a write lands, no older command still has to read the location and
+       every older write of it has landed
+     - holds
+   * - Data
+     - Registration and pixel backend translation resolve the same locations
+       as the reference. Every bank read (store beat, blit source or merge
+       word) returns the reference value, and every landed write replaces the
+       reference value that precedes it. After the run tile memory equals the
+       reference.
+     - holds
+   * - Order
+     - Tokens arrive in command order, store beats carry ``st_first`` and
+       ``st_last`` in sequence, and the memory interface never sees a second
+       load request while one is outstanding
+     - holds
+   * - Deadlock
+     - A state with no enabled rule before every token has arrived and every
+       pixel backend write has landed is an error
+       (``--deadlock-detection stuck``)
+     - holds
+
+Every rule but the final idle one moves the run forward, so the state graph
+has no cycle and the absence of stuck states also shows that every command
+completes from every reachable state.
+
+.. list-table:: Run of ``make model``
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+   * - ``ordering.m``
+     - 11,697,741
+     - 38,360,668
+     - 120 s with 2 threads (631-bit states)
+
+Pixel backend writes after a CONFIG
+-----------------------------------
+
+The model found one case in which the tracker rules break the specified order.
+A pixel backend write is translated as soon as the number of registered
+commands equals its tag. A CONFIG is registered long before it applies, so a
+pixel backend write that follows it was translated through the old slot table.
+The shortest trace starts with an RGB565 attachment in half 0: CONFIG makes it
+32-bit, a pixel backend write to word 4 follows, the CONFIG registers, and the
+write is translated to half 0 instead of half 1. The same rule drops a write to
+an attachment that the CONFIG adds, writes into a ring slot that the CONFIG
+takes from the attachments, and sends a write after an in-place blit to the
+spare slot that the CONFIG has given back.
+
+The rule is therefore: the head pixel backend write is translated when the
+number of registered commands equals its tag and no registered CONFIG waits
+to be applied. That write then waits for the CONFIG, which in turn waits only
+for older entries and older pixel backend writes, so no cycle is created.
+
+The bench covers this with a directed test. After reset, a LOAD into the
+ring fills ring entry 0 (slot 4) with known words K. A STORE of attachment 0
+is then sent with ``st_ready`` held low, then a CONFIG with ``A = 5`` and
+``R = 2``, then at once a pixel backend write of word D to attachment 4, row
+0, word 0. After ``st_ready`` is released and the tokens have returned, a
+STORE of attachment 4 (now slot 4) must send D as its first beat. Under the
+old rule the write is dropped and the beat is K. A second
+run does the same after an in-place blit of attachment 0 with ``A = 4`` and
+``R = 3`` kept, and a STORE of attachment 0 must return the written word.
+
+Broken rules
+------------
+
+Each property was seen to fail on a copy of the model with one rule broken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Broken rule
+     - Failure
+     - Shape of the trace
+   * - No write-after-write wait
+     - write lands before an older write
+     - LOAD into the attachment, ring BLIT into it, the blit word lands first
+   * - No read-after-write wait
+     - stale read
+     - LOAD into the attachment, STORE of it starts and reads the old word
+   * - No write-after-read wait
+     - write lands before an older read
+     - STORE of the attachment, ring BLIT into it lands before the store reads
+   * - Store reads skip the compare
+     - stale read
+     - in-place BLIT queues its first word, STORE of the new location reads
+       under it
+   * - Retire any done entry
+     - token out of order
+     - two CONFIGs, the second retires first
+   * - Commands wait for every pixel backend write
+     - deadlock
+     - LOAD, CONFIG, LOAD, then two pixel backend writes. The first LOAD
+       waits for the writes, they wait for the last registration, and that
+       waits for the CONFIG, which waits for the first LOAD.
+   * - Second load request while one is outstanding
+     - unexpected load request
+     - two LOADs start back to back
+   * - Translation during an unapplied CONFIG
+     - translation to another location
+     - as in the section above
+
+Decisions and omissions
+-----------------------
+
+The rules leave some points open, and the model takes the following reading.
+
+* The write release of a blit stands for the 13-cycle timer. The model sends
+  it only after the blit's last word is in the write queue, which is what the
+  timer must guarantee. The window itself is not checked here. It rests on
+  the pipeline timing and on the RTL assertion that bounds grant to write.
+* A queued word blocks every read and every load or pixel backend write of its
+  location, which is the compare at word granularity taken at location
+  granularity.
+* The write queue is a FIFO across blits, and a blit's words enter it in its
+  own order after the words of every older blit.
+* A LOAD writes every word of its target and a blit writes its whole
+  destination. Partial row and word ranges change which words are written,
+  but not which locations the tracker registers.
+* One ring entry leaves lookbacks and the ring pointer without choice, and the
+  one attachment means the model has no attachment index out of range. Both
+  are resolved once at registration, which the location check covers for the
+  cases the model has.
+* FENCE, malformed packets and commands with an error status are left out
+  because they touch no location and their tokens follow the same retire
+  rule.
+* Reset is not modelled. Its ordering is carried by the load tags and
+  ``st_first``.
+
+Pipeline model
+--------------
+
+``model/pipeline.m`` follows the blit pipeline and the bank arbiter cycle by
+cycle, with one rule for the clock edge. The blit front takes a job from the
+tracker's job register through the intake, walk, lane and tap registers into
+A1. In A1 the group is granted whole or not at all, and it is refused while
+any of its words (window reads and a merge read) matches a write queue entry.
+A granted group travels eight fixed stages to W, where it joins its
+destination word, and the word's last group pushes it into the 4-entry write
+queue. Per bank the grant order is the queue head when the queue is full, an
+aged command-side request, the blit group, the queue head, and then the store
+read and the load write in turn. A merge read that shares its bank with a
+window read of another address is split off and granted a cycle ahead of its
+group, as the sequencer does. The tracker side holds the start rule of the
+message model, the read release one cycle after the last group's grant, the
+write release ``WRITE_WINDOW`` (13) cycles after that, and the early release
+when the job's last word is written. A store reads from the cycle after it
+starts. A load waits any number of cycles for its beat before it requests.
+
+Data is the writer's index in command order plus one, so every access can be
+compared with the version that command order gives it.
+
+.. list-table:: Sizes
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Banks
+     - 2, with addresses 0 and 1 shared by all commands and 2 and 3 written
+       by the second blit and by no other blit
+   * - Commands
+     - first blit, second blit, an optional third blit, STORE, LOAD, in this
+       order, one word each for STORE and LOAD
+   * - First blit
+     - one word (0, 0) from reads of (0, 1) and (1, 1), in one group, one
+       group with a merge read on a free bank, or two groups with a split
+       merge read
+   * - Second blit
+     - 16 groups of four words (a split merge read on the first), one word
+       of four groups with a split merge read, four one-group words, or one
+       group that reads the first blit's word
+   * - Third blit
+     - none, or one group that reads the first blit's word
+   * - Pipeline to W
+     - 8 stages, as in the RTL
+   * - Ageing
+     - 4 cycles instead of 16
+
+Every combination of the shapes and of four words each for STORE and LOAD is
+a start state (384 in all). The environment chooses in each cycle whether the
+store buffer has room and whether a load beat has arrived.
+
+The age of 4 cycles is short enough for a command-side request to age while
+a 16-group blit holds its bank. No property depends on the number itself, but
+the command-side wait bound is the age plus one.
+
+.. list-table:: Properties of the pipeline model
+   :header-rows: 1
+
+   * - Property
+     - How it is checked
+     - Result
+   * - Data
+     - Every granted read (window, merge, store) returns the version that
+       command order gives it, and after the run every word holds its last
+       writer's version
+     - holds
+   * - Write order
+     - Every write (queue head or load) finds the version of the writer
+       before it in command order
+     - holds
+   * - Queue depth
+     - No word is pushed into a full queue that is not written in the same
+       cycle
+     - holds
+   * - Bounded wait
+     - A group waits at most 2 cycles in A1, the queue head at most 12 and a
+       command-side request at most 5 (the age plus one)
+     - holds, each bound fails when lowered by one
+   * - Write limit
+     - A word none of whose later groups was refused and that never queued
+       behind a refused write is written at most 13 cycles after the grant
+       of its first group (the split merge read counts as that grant)
+     - holds, with no slack for a four-group word with a split merge read
+   * - Deadlock
+     - The clock rule is enabled only while something can still change, so a
+       run that stops before every command is done is reported as a stuck
+       state (``--deadlock-detection stuck``)
+     - holds
+
+The four-group word with a split merge read (RGB565 at two lanes) is written
+exactly 13 cycles after the merge read is granted: merge read in g, groups in
+g + 1 to g + 4, push at the end of g + 12 and write in g + 13. At four lanes
+the worst word takes 11 cycles. A register added on the side-to-center wire
+would therefore break the limit at two lanes.
+
+.. list-table:: Run of the pipeline model
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+   * - ``pipeline.m``
+     - 106,946
+     - 425,696
+     - 16 s with 2 threads (407-bit states)
+
+Broken rules in the pipeline model
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Broken rule
+     - Failure
+     - Shape of the trace
+   * - Store read skips the compare
+     - stale read
+     - The first blit queues word (0, 0) in cycle 15, and the 16-group
+       second blit keeps bank 0 until cycle 25. The window ends in cycle 21,
+       the STORE of (0, 0) requests from cycle 22, ages, and in cycle 26 its
+       claim takes bank 0 ahead of the queue head.
+   * - Write release 5 cycles after the read release
+     - stale read
+     - The first blit's last group is granted in cycle 6, the STORE of its
+       word starts in cycle 13 and reads it in cycle 14, in the cycle the
+       word is pushed into the queue.
+   * - No ageing
+     - command side waits too long
+     - A STORE of (1, 1) requests from cycle 8 while the 16-group second
+       blit holds both banks every cycle.
+   * - One more stage before W
+     - write limit
+     - The one-word, four-group second blit writes its word 14 cycles after
+       its merge read.
+   * - Commands also wait for younger commands
+     - stuck state
+     - The first blit and the LOAD wait for each other at reset.
+
+Two broken rules were not seen to fail. Without the compare for the blit
+group, and without it for load writes, the model still holds. A blit or a
+load that waits for the first blit's write release reaches the banks at
+least 20 cycles after that blit's last grant. By then the word has been
+written, because the queue fills after three more words (at most 12 groups)
+and its head is then written first. A store is the one reader that starts
+early enough, one cycle after the release. With reads winning even over a
+full queue, no overflow appears either, because no job at this size makes a
+word a cycle for long enough to fill the queue behind a blocked head. Both
+checks need longer jobs than the model holds.
+
+What the pipeline model leaves out
+----------------------------------
+
+* The reuse test. The scripts list the reads that remain after it, which is
+  enough because no job writes its own source and the window is cleared at
+  the first group of every job.
+* The gather and filter datapath. Only the control that travels with a group
+  is kept, and data is checked at the grant.
+* The backend write. It shares the load's class, compare and ageing, so one
+  command-side writer stands for both. The round robin among three
+  requesters is reduced to two.
+* Multi-word stores and loads, and the store's ``st`` port. A store's read
+  release comes the cycle after its read, the earliest possible.
+* The 16-cycle age and jobs of hundreds of groups, which would run far past
+  five minutes.

@@ -1,0 +1,803 @@
+Tile blit engine specification
+==============================
+
+The tile blit engine (``blt``) sits in the tile buffer of each GPU core, one
+instance per core. It magnifies, flips and converts one color attachment into
+another inside tile memory, where a tile is 32 x 32 pixels. Tile memory is
+eight single-port SRAM banks (``fakeram_256x128``) holding eight tile slots of
+32-bit pixels: the current tile's attachments, and source tiles loaded ahead
+from the neighbors because a bilinear tap at a tile edge needs the next tile's
+pixels. The command processor drives the block over a 64-bit command stream,
+the core's memory interface serves its tile load and store ports, and the pixel
+backend fills attachments between blits.
+
+The block is one flat hard macro in ASAP7, clocked at 1.125 GHz at the slow
+corner, with about 50,000 cells and the eight SRAMs. We keep it flat because
+the gather network spans the whole block and any partition boundary would cut
+it. The ports, commands, tokens and ordering rules are specified in "Interface
+of the tile blit engine". This document covers what is behind them.
+
+Structure
+---------
+
+The top module ``blt`` contains a reset tree, the control side, the blit
+pipeline and the eight banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Instance
+     - Module
+     - Contents
+   * - ``u_reset``
+     - ``blt_reset``
+     - Port register for ``rst_n``, one distribution register and a leaf
+       register for each side, all at one depth, and ``port_enable``
+   * - ``u_control``
+     - ``blt_control``
+     - Command decoder, hazard tracker with the slot table and ring pointer,
+       load engine, store engine, pixel backend port and token output
+   * - ``u_blit``
+     - ``blt_blit``
+     - Tile sequencer, bank arbiter with the write queue, gather network,
+       bilinear lanes, merge
+   * - ``g_bank[N].u_sram``
+     - ``blt_sram``
+     - Bank ``N``, a wrapper around the macro ``u_macro``
+
+.. list-table:: Units inside the two sides
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Instance
+     - Module
+     - Contents
+   * - ``u_control.u_decoder``
+     - ``blt_decoder``
+     - Header check, payload capture, argument check, issue register
+   * - ``u_control.u_tracker``
+     - ``blt_tracker``
+     - Hazard tracker, slot table, ring write pointer, CONFIG
+   * - ``u_control.u_load``
+     - ``blt_load``
+     - Load requests, flush after reset, beat writes
+   * - ``u_control.u_store``
+     - ``blt_store``
+     - Store reads and a three-word output FIFO
+   * - ``u_control.u_backend``
+     - ``blt_backend``
+     - Pixel backend writes, ordering and translation
+   * - ``u_control.u_token``
+     - ``blt_token``
+     - Token output
+   * - ``u_blit.u_sequencer``
+     - ``blt_sequencer``
+     - Job intake, destination walk, taps and weights, reuse test, bank
+       requests (A0)
+   * - ``u_blit.u_arbiter``
+     - ``blt_arbiter``
+     - Bank grant, write queue compare, bank pins, read data selects (A1)
+   * - ``u_blit.u_group_pipe``
+     - ``blt_group_pipe``
+     - Controls of each granted group, delivered at its stage
+   * - ``u_blit.u_gather_west``, ``u_gather_east``
+     - ``blt_gather_side``
+     - Window registers (G1), tap select and unpack (G2)
+   * - ``u_blit.u_filter_west``, ``u_filter_east``
+     - ``blt_filter_side``
+     - Horizontal lerps (F1)
+   * - ``u_blit.u_filter_center``
+     - ``blt_filter_center``
+     - Row swap, vertical lerps and pack (F2, F3)
+   * - ``u_blit.u_merge``
+     - ``blt_merge``
+     - Merge read pipe and word assembly (W)
+   * - ``u_blit.u_write_queue``
+     - ``blt_write_queue``
+     - Four destination words waiting for their banks
+
+The control side owns every external port except the clock, reset and scan
+ports. The decoder checks each packet and registers the command in the hazard
+tracker in command order. The tracker resolves attachments and ring lookbacks
+through the slot table at that point and decides when each command may start.
+The load engine sends one request at a time on ``ld_`` and asks for a bank
+write for each returning beat. The store engine asks for bank reads and sends
+the words on ``st_``. Pixel backend writes are translated through the slot
+table and also become bank write requests. Tokens leave in command order from a
+small queue.
+
+The blit pipeline takes the oldest blit whose hazards are clear as a job
+(``blit_job_t``). The sequencer holds the next job in an intake register while
+the current one is still walking, so independent blits run back to back. The
+pipeline reports two events per job back to the tracker, each as a pulse one
+cycle after the grant it marks: the last group of the job granted
+(``blit_reads_done``) and its last write granted to a bank
+(``blit_writes_done``). Nothing stalls after the grant, so the controls of a
+group travel beside its data in a fixed pipe.
+
+How a blit flows
+~~~~~~~~~~~~~~~~
+
+A group is ``LANES`` consecutive destination pixels of one row, aligned to
+``LANES``. The sequencer walks the destination rows ascending, the words of a
+row ascending and the groups of a word ascending. A normal blit walks only the
+words that overlap its rectangle. An in-place blit walks the whole tile because
+it rebuilds the attachment in its shadow location.
+
+For each group the sequencer computes the source coordinates and weights of
+every lane, finds the two source rows and the words they need, and checks them
+against the words the gather window will hold once the group ahead of it is
+granted. Only words that are not held are requested, and a new job starts
+with an empty window. The arbiter grants the group's reads together, in one
+cycle, or not at all. The read data is narrowed to a two-word row window per
+side (G1), the taps are picked and unpacked (G2), the horizontal lerps run on
+each side (F1), and the vertical lerp and the pack run in the center (F2, F3).
+The merge stage assembles the groups of one destination word, fills masked
+pixels from the merge word, and puts the finished word into the write queue.
+The queue writes it whole, because the banks have no write mask.
+
+A destination word that is partly outside the rectangle needs its old pixels.
+Its merge read is issued with the grant of the word's first group, from the
+merge source (the destination itself, or for an in-place blit the old
+location), and its data is carried alongside the group to the merge stage.
+When a window read needs the merge read's bank at another address, the
+sequencer sends the merge read alone one cycle ahead of the group, which costs
+one cycle for that word.
+
+Tile memory and bank map
+------------------------
+
+A slot holds 32 rows of 8 words of 128 bits. An RGB565 tile uses half a slot
+(4 words a row), and its physical word is ``pw = {half, w[1:0]}``. For a 32-bit
+tile ``pw = w``. Each slot is striped over all eight banks:
+
+.. code-block:: text
+
+   bank    = { y[0], y[1], pw[0] }
+   address = { slot[2:0], y[4:2], pw[2:1] }
+
+Bank bit 2 is the side (0 west, 1 east), so even rows live on the west and odd
+rows on the east. Rows ``y`` and ``y + 1`` always differ in ``y[0]``, and words
+``pw`` and ``pw + 1`` always differ in ``pw[0]``, so the 2 x 2 word window of
+one cycle lands in four different banks.
+
+For example, take a 32-bit source with taps in rows 12 and 13 and words 5 and
+6. Row 12 has ``y[1:0] = 00`` and row 13 has ``y[1:0] = 01``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row, word
+     - Bank ``{y[0], y[1], w[0]}``
+     - Address ``{slot, y[4:2], w[2:1]}``
+   * - 12, 5
+     - 1 (``001``)
+     - ``{slot, 011, 10}``
+   * - 12, 6
+     - 0 (``000``)
+     - ``{slot, 011, 11}``
+   * - 13, 5
+     - 5 (``101``)
+     - ``{slot, 011, 10}``
+   * - 13, 6
+     - 4 (``100``)
+     - ``{slot, 011, 11}``
+
+A ring neighborhood is a 64 x 64 source made of four tiles, so its window can
+straddle a tile corner. Take taps at source columns 31 and 32 and rows 31 and
+32. Column 31 is word 7 of the tiles on the left, column 32 is word 0 of the
+tiles on the right, and row 32 is row 0 of the tiles below. The four tiles sit
+in four slots, written ``s00`` to ``s11`` after their (x, y) position. Row 31
+has ``y[1:0] = 11`` and row 0 has ``00``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile, row, word
+     - Bank
+     - Address
+   * - (0, 0), 31, 7
+     - 7 (``111``)
+     - ``{s00, 111, 11}``
+   * - (1, 0), 31, 0
+     - 6 (``110``)
+     - ``{s10, 111, 00}``
+   * - (0, 1), 0, 7
+     - 1 (``001``)
+     - ``{s01, 000, 11}``
+   * - (1, 1), 0, 0
+     - 0 (``000``)
+     - ``{s11, 000, 00}``
+
+The four accesses still fall in four banks, because rows 31 and 0 differ in
+``y[0]`` and words 7 and 0 differ in ``w[0]``, whatever slots the tiles sit
+in.
+
+Read data from a bank whose ``ce_in`` was low is undefined. A bank's read data
+is therefore used only through a select registered from that bank's own grant.
+
+The slot table maps each attachment and each ring entry to a location
+``{slot, half}``. With ``A`` attachments and ``R`` ring entries,
+``A + R + 1 = 8``. The remaining slot is the spare, into which a 32-bit
+in-place blit writes. An RGB565 tile has the other half of its own slot as its
+shadow.
+
+Pipeline
+--------
+
+Cycle ``g`` is the grant cycle of a group. The place column refers to the
+floorplan below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 20 56
+
+   * - Cycle
+     - Stage
+     - Place
+     - Work
+   * - ``g - 3``
+     - A0a
+     - center
+     - Destination step, lane positions and masks
+   * - ``g - 2``
+     - A0b
+     - center
+     - Tap columns, source rows, weights, clamps
+   * - ``g - 1``
+     - A0c
+     - center
+     - Reuse test, window words, bank addresses, compare with the write
+       queue as it will be at ``g``
+   * - ``g``
+     - A1
+     - center to macros
+     - Grant, mask of the compare by the queue entries still valid,
+       address, ``ce_in`` and ``we_in`` into the macros, sampled at the end
+       of ``g``
+   * - ``g + 1``
+     - M, G1
+     - macros, channels
+     - SRAM read (218 ps), row select by ``y[1]``, window registers
+   * - ``g + 2``
+     - G2
+     - sides
+     - Tap select (1 of 8 pixels, 1 of 16 for RGB565), unpack to 10-bit
+       channels
+   * - ``g + 3``, ``g + 4``
+     - F1a, F1b
+     - sides
+     - Horizontal lerp in two stages
+   * - ``g + 5``, ``g + 6``
+     - F2a, F2b
+     - center
+     - Row swap by ``ty0[0]``, vertical lerp in two stages
+   * - ``g + 7``
+     - F3
+     - center
+     - Narrow and pack
+   * - ``g + 8``
+     - W
+     - center
+     - Merge the group into its word, a complete word enters the write queue
+   * - ``g + 9``
+     - write
+     - center to macros
+     - The queue head is written when its bank is free
+
+The address compare against the four queue entries is made in A0c against
+the queue's contents after the coming edge, so the grant stage itself only
+masks that result by the entries still valid. That keeps the compare off the
+one-cycle path from the request registers across the wire to the macros.
+
+Grant to write is 9 cycles when a destination word is one group. A word of
+``k`` groups completes ``k - 1`` cycles after its first grant, so grant to
+write is ``8 + k``: 9 for 32-bit and 10 for RGB565 at four lanes, 10 and 12 at
+two lanes. Every case stays within the 13 cycles that the hazard tracker
+allows, and the spare cycles can take a register on the side-to-center wire if
+placement needs one.
+
+Each lerp takes two stages because an 11 x 8 product with its rounding add is
+about 800 ps in LVT at the slow corner, which does not fit the roughly 735 ps
+of logic a stage allows (see Timing budgets).
+
+Hazard tracker
+--------------
+
+The tracker has eight entries in command order. Each entry records the kind
+of command, a read mask and a write mask over the 16 locations ``{slot,
+half}`` (a 32-bit tile covers both halves of its slot), live flags for its
+reads and writes, and the tag and status of its token. A blit's read mask
+covers its source locations and its merge source. Registration takes two
+clocks. The first resolves attachments and lookbacks through the slot table,
+and the second writes the entry and its row of a wait matrix, which lists the
+older entries whose reads or writes overlap it. At registration an in-place
+blit gets the shadow as its destination and the old location as its merge
+source, and the slot table swaps at once. A command with an error status gets
+an entry that is done at once, so its token keeps its place.
+
+An entry may start when, for every older entry:
+
+* its reads do not overlap the older entry's live writes,
+* its writes do not overlap the older entry's live reads or live writes,
+* no pixel backend write older than it is still pending.
+
+Each unit (load, store, blit) also starts its own commands in command order.
+Entries retire in order and each retired entry sends its token.
+
+.. list-table:: Release points
+   :header-rows: 1
+
+   * - Command
+     - Reads released
+     - Writes released
+     - Done
+   * - LOAD
+     - none
+     - last beat written to its bank
+     - same
+   * - STORE
+     - last beat transferred on ``st_``
+     - none
+     - same
+   * - BLIT
+     - ``blit_reads_done``
+     - 13 cycles after ``blit_reads_done``
+     - ``blit_writes_done``, which also releases what is still live
+   * - CONFIG
+     - none
+     - none
+     - applied once every older entry is done and every older pixel backend
+       write has landed
+
+A blit's writes are released 13 cycles after its reads-done pulse rather
+than when they land. If the last group is granted in cycle ``L``, the pulse
+comes in ``L + 1`` and later commands see the writes released from
+``L + 15``. The last group reaches the write queue at the end of ``L + 8``, so
+by the release every word of the blit is either in a bank or in the queue.
+The arbiter refuses any read, load write or backend write whose bank and
+address match a valid queue entry, so a later command that starts after the
+release either sees the landed word or waits on the compare until it lands. The queue never refuses a word, because
+a full queue writes its head ahead of everything else. This is what lets a
+dependent blit start a fixed time after the previous one's last read instead
+of after its last write, however long the queue waits for its banks (R2 and R9
+in the design review).
+
+A pixel backend write is ordered by its own handshake. It is tagged with the
+number of commands whose last beat was transferred before it, translated
+through the slot table when exactly that many commands have been registered,
+and then waits until no older live entry reads or writes its location. A write
+to an attachment not below ``A`` is dropped, and so is a write to word 4 to 7
+of an RGB565 attachment, which would otherwise land in the shadow half. Only
+one backend write is translated at a time, and a command registered after it
+cannot start until it has landed.
+
+Bank arbiter
+------------
+
+Each bank takes one access per cycle. The requesters are the blit group (up to
+four window reads and one merge read, granted together or not at all), the
+head of the write queue, and the load, backend and store engines.
+
+.. list-table:: Priority at each bank
+   :header-rows: 1
+
+   * - Priority
+     - Requester
+   * - 1
+     - Write queue head, when the queue holds four words
+   * - 2
+     - A load, backend or store request that has waited 16 cycles
+   * - 3
+     - Blit group
+   * - 4
+     - Write queue head
+   * - 5
+     - Load write, backend write and store read, in round robin
+
+Reads win until the queue fills, so the filter keeps running through short
+bursts of writes. The ageing rule keeps a load, store or backend write from
+starving behind a long blit. Among the three, the one granted last goes to
+the back of the order. A grant drives the macro's address, ``ce_in`` and
+``we_in`` in the same cycle from registered requests, which is the one-cycle
+grant stage.
+
+Any read (window, merge or store) and any load or backend write whose bank and
+address match a valid queue entry is not granted that cycle. Queue writes are
+never held by the compare, since they are the older access. The compare of an
+aged request is taken from a register, which is safe because its request has
+not changed for 16 cycles.
+
+Throughput
+----------
+
+At peak the pipeline grants one group per cycle, which is ``LANES`` destination
+pixels (4 in this design). A 32 x 32 destination tile is 256 groups. From a
+job's hand-over to its first grant takes five cycles (job register, intake,
+A0a to A0c), and grant to write another 9 or 10. Independent blits hide all of
+this, because the next job waits in the intake register and its first group
+follows the last group of the one before in the next cycle.
+
+Seven eighths of peak allows ``256 * 8 / 7 - 256 = 36`` cycles of overhead per
+tile. The sustained workload is a stream of in-place flips of RGB565
+attachments at 1.5x. The testbench's run cycles through four attachments and
+loads and stores each one between its blits, so consecutive blits are
+independent. Their overhead is what the loads, stores and write queue take
+from the group:
+
+* Bank traffic is low. At 1.5x four destination pixels span about 2.7 source
+  pixels of a row, a third of an RGB565 word, so the two rows cost about 0.67
+  reads a cycle. An RGB565 destination word holds two groups, so writes are
+  0.5 a cycle. Loads and stores add one access per beat, 128 each per tile.
+  That is about 2.2 accesses a cycle over eight banks.
+* A group loses a cycle only when an aged load, store or backend request
+  claims one of its banks, when the queue is full, or when a merge read is
+  split. With the group using about 1.2 banks a cycle, command-side requests
+  almost always find their bank free long before they age.
+
+The worst case is a stream in which every blit reads the result of the one
+before. The next blit's first grant then comes 21 cycles after the previous
+last grant: the write release at ``L + 15``, one cycle for the job register and
+five to the grant. That is 20 lost cycles a tile, 276 cycles in all, or
+``1000 * 256 / 276 = 927`` permille, which still leaves 16 cycles of the
+allowance. Both figures are estimates from the cycle counts above.
+
+The measured figure comes from the bench run ``+test=workload`` as
+``FIGURE sustained_permille N``: [pending: measured value].
+
+Clocking
+--------
+
+``clk`` is the only functional clock, 888.8 ps at SS (0.63 V, 100 C). Scan
+shift runs the same clock at 5.0 ns. Setup uncertainty is 25 ps and hold
+uncertainty 8 ps in both modes. Sign-off applies 5% early and late derates to
+cells and nets, and 10% to the SRAMs because their Liberty view is typical
+only. Setup is met at SS, hold at every corner.
+
+The SRAM clock pins hang off the register tree through a short branch that
+arrives at least 45 ps before the register mean at FF, which is about 85 to
+100 ps at SS. The SRAM's input hold is 50 ps at every corner, because its
+view does not scale, while a launching register at FF has a clock-to-output
+delay of only about 30 ps. With the 8 ps hold uncertainty a pin needs 58 ps,
+and 45 ps of early clock plus 30 ps gives about 17 ps for skew between the
+launching registers. The offset is stated at FF because a tree offset shrinks
+by about half from SS to FF, so a 60 ps offset at SS leaves only about 32 ps at
+FF (R11). The early clock also moves read data earlier into G1 and costs the
+same amount in A1 (see Timing budgets). Room for one hold buffer is left beside
+each address, ``ce_in`` and ``we_in`` pin.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low. It is registered at its port, passes
+one distribution register and then a leaf register for each side
+(``control_rst_n``, ``blit_rst_n``), so every unit leaves reset at the same
+edge. ``port_enable`` rises one cycle after the leaves. The control side also
+takes the raw ``rst_n``, so every valid and ready output falls from the first
+edge that samples ``rst_n`` low, and no ready rises until ``port_enable`` is
+high. No port can accept a transfer while the logic behind it is in reset.
+
+Control registers (valids, state, counters, pointers) reset. Datapath
+registers have no reset and are qualified by valid bits that do.
+
+After a reset the load engine first sends a flush request with the reserved
+tag 7 and drops every beat until that request's last beat. Beats of a request
+cut by the reset can then never match a new tag. The reset behavior at the
+ports is specified in "Interface of the tile blit engine", section Reset.
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop on one of 16 chains (``scan_en``, ``scan_in[15:0]``,
+``scan_out[15:0]``). The flow swaps in the scan flops after the floorplan and
+stitches the chains by location after global placement, so the RTL ties
+``scan_out`` to zero. Shift runs at 200 MHz with a 1.0 ns input and output
+budget. The SRAMs are not on the chains.
+
+Every register group with a load enable is clocked through ``blt_clock_gate``,
+which synthesis maps onto the kit's ICG with ``SE`` tied to ``scan_en``, so
+every gated flop shifts. Pipeline registers load on their stage's valid. We aim
+for at least 90% of flops behind a gate. A register with a reset behind a gate
+needs its gate enabled during reset.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core is a rectangle of 1.2:1, width to height, sized for 46% starting
+utilization, counted as synthesized cell area plus macro area over core area.
+The outline is fixed at RTL freeze from the cell area of synthesis:
+
+.. code-block:: text
+
+   core area = (cells + 8 * 1404.5) / 0.46
+   height    = sqrt(core area / 1.2)
+   width     = 1.2 * height
+
+The macro is 16.72 x 84.0 um, or 1404.5 um2. With the planning estimate of
+7,000 um2 of cells, the core is 39,643 um2, about 218.1 x 181.8 um. The
+floorplan script rounds the width to four sites (0.216 um) and the height to
+the 2.16 um period at which rows (0.27 um) and M4 tracks (0.048 um) line up,
+so that the macro pins land on tracks. The die adds 2.16 um on the west and
+east and 3.24 um on the north and south. From the first synthesis run the
+cells are [pending: um2] and the core is [pending: width x height].
+
+Two macros stacked in a column need 168 um plus their halos, so the height must
+stay above about 172 um. Synthesis must therefore give at least about
+5,100 um2 of cells, or the outline needs another rule before RTL freeze.
+
+Macro columns
+~~~~~~~~~~~~~
+
+The west side holds the even-row banks 0 to 3, the east side the odd-row banks
+4 to 7. Each side has an outer column flush with the core edge and an inner
+column, 12 um apart. With 2 um halos that leaves 8 um of placement rows in each
+channel. Facing banks share ``pw[0]`` and differ in ``y[1]``, so the G1 select
+for each bit sits between the two read pins it chooses from.
+
+The top macros sit against the top of the core and the bottom macros against
+the bottom, with the remaining height between them. The macro's pins lie on
+its west edge in R0. Read pins occupy the lower 37 um, write data pins the
+next 37 um, and the clock, address, ``ce_in`` and ``we_in`` pins the top 6 um. Top macros are unflipped and bottom
+macros are flipped in y, so the read pins of a column face each other across
+the middle of the block. Macros are never rotated, because their M4 pins need
+horizontal access. In bank number terms, bit 2 picks the side, bit 1 the
+column (0 outer, 1 inner) and bit 0 the row (0 top, 1 bottom).
+
+.. list-table:: Bank placement
+   :header-rows: 1
+
+   * - Bank
+     - Column
+     - Row
+     - Pins face
+     - Orientation
+   * - 0
+     - west outer
+     - top
+     - east
+     - MY
+   * - 1
+     - west outer
+     - bottom
+     - east
+     - R180
+   * - 2
+     - west inner
+     - top
+     - west
+     - R0
+   * - 3
+     - west inner
+     - bottom
+     - west
+     - MX
+   * - 4
+     - east outer
+     - top
+     - west
+     - R0
+   * - 5
+     - east outer
+     - bottom
+     - west
+     - MX
+   * - 6
+     - east inner
+     - top
+     - east
+     - MY
+   * - 7
+     - east inner
+     - bottom
+     - east
+     - R180
+
+G1, its drivers and the hold buffers take about a quarter of the channel rows.
+The 256 window bits of each side cross the inner column on M5 and above to
+reach G2, and the write data crosses it the other way.
+
+Keep-out
+~~~~~~~~
+
+The process and thermal monitor of the chip sits in a 20 x 20 um hole
+centered at 40% of the core width and 55% of its height. With its 2 um halo it
+becomes a 24 x 24 um hard placement blockage and routing blockages on M1 to
+M5. For the 218.1 x 181.8 um estimate the hole spans x 77.2 to 97.2 um and
+y 90.0 to 110.0 um. It lies between the west side's lanes and the center, so
+the 160 bits from F1W to F2 go around it or over it on M6 and M7.
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+The command, token and pixel backend ports are on the west edge, the load and
+store ports on the east edge, and the clock, reset and scan ports on the north
+edge, with ``clk`` in the middle. West and east pins are spread evenly from
+top to bottom, each bus in ascending bit order, on M6 where a macro column
+covers the edge (the macros block M1 to M4) and on M4 elsewhere. North pins
+are on M5. The order of the buses is given in "Integration of the tile blit
+engine". Signals use M1 to M7, and nothing but power goes above M7.
+
+Power grid
+~~~~~~~~~~
+
+The grid is fed from above through the block's supply pins ``VDD`` and ``VSS``
+on M9. The M5 straps also pick up the macros' M4 power bars.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width
+     - Pitch
+   * - M1, M2
+     - Cell rails, following the rows
+     - 0.018 um
+     - 0.54 um
+   * - M5
+     - Straps, macro connections
+     - 0.12 um
+     - 5.4 um
+   * - M6
+     - Straps
+     - 0.288 um
+     - 5.4 um
+   * - M7
+     - Straps
+     - 0.544 um
+     - 10.8 um
+   * - M8, M9
+     - Mesh, block pins on M9
+     - 1.6 um
+     - 21.6 um
+
+Timing budgets
+--------------
+
+A stage between two flops at SS has ``888.8 - 25 - 25 = 838.8`` ps after
+uncertainty and a setup of about 25 ps. With the 5% derate and a
+clock-to-output of about 65 ps that leaves about 735 ps of logic and wire. The
+SRAM's 218 ps read is 240 ps with its 10% derate, and its input setup is
+50 ps. The early SRAM clock (up to 100 ps at SS) adds to G1 and takes from
+A1 and the write path. Estimates below come from the planning numbers, not
+from a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 16 36
+
+   * - Path
+     - Budget
+     - Estimate
+     - Note
+   * - A1, request register to macro pin
+     - about 610 ps
+     - [pending]
+     - 888.8 less 25 uncertainty, 100 early clock and 50 setup, derated,
+       less 65
+   * - G1, macro output to window register
+     - about 650 ps
+     - about 330 ps
+     - 863.8 plus 85 early clock minus 240 read and 25 setup, derated
+   * - G2, tap select and unpack
+     - about 735 ps
+     - about 400 ps
+     - Within one side
+   * - F1a, F1b, F2a, F2b, each lerp stage
+     - about 735 ps
+     - about 400 ps
+     - 800 ps per lerp, split in two
+   * - Write data, queue to eight banks
+     - about 610 ps
+     - about 200 ps
+     - Same capture as A1
+   * - F1W to F2a, wire around the keep-out
+     - about 335 ps
+     - [pending]
+     - What F2a's logic leaves. A register fits in the spare cycles if
+       needed
+
+The port budgets are input and output delays against the mean clock arrival.
+What is left inside the block is the period less the budget and uncertainty,
+less a setup of about 25 ps for inputs and a clock-to-output of about 65 ps for
+outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Budget
+     - Left for inputs
+     - Left for outputs
+   * - Pixel backend (``pb_``)
+     - west
+     - 310 ps
+     - 529 ps
+     - 489 ps
+   * - Command and tokens (``cmd_``, ``cpl_``)
+     - west
+     - 400 ps
+     - 439 ps
+     - 399 ps
+   * - Load and store (``ld_``, ``st_``)
+     - east
+     - 445 ps
+     - 394 ps
+     - 354 ps
+   * - Reset and scan in functional mode
+     - north
+     - 400 ps
+     - 439 ps
+     - 399 ps
+
+Every input goes straight into a flop and every output leaves a flop, so the
+longest port path is the wire across one macro column and its channel, about
+47 um.
+
+IR drop and Vt
+--------------
+
+Static IR drop must stay within 3% of the supply on each rail, counting 3 mW
+for each SRAM at one access a cycle (24 mW for the eight) plus the logic power
+of the sustained workload. At the typical 0.7 V of the sign-off power analysis
+that is 21 mV. The whole 3% is the block's share at its M9 pins until
+integration splits it with the level above. The measured drop is
+[pending: sign-off run].
+
+Flops and clock buffers are LVT. Logic is mapped from the LVT, RVT and SLVT
+libraries together, and SLVT may make up at most 32% of the cells, counted on
+the placed design. LVT and RVT are unrestricted.
+
+Ordering models
+---------------
+
+The ordering rules are model-checked with Murphi, and ``make model`` runs
+both models. ``model/ordering.m`` treats
+commands, the slot table, the tracker, the write queue and the memory
+interface as messages, at the smallest size where requests collide: three
+commands, two pixel backend writes, one attachment, one ring entry and the
+spare, and a write queue of two. It checks that tile memory after a run
+equals the specified order, and that nothing deadlocks. ``model/pipeline.m``
+follows the blit pipeline cycle by cycle with the tracker's tables and the
+write queue compare, and checks the 13-cycle release.
+
+Findings, decisions and what the models leave out:
+[pending: results of ``make model``].
+
+Departures from the architecture plan
+-------------------------------------
+
+The plan ("Tile blit engine architecture") was refined while the interface
+was written. These are the changes and their reasons.
+
+* Prefetch is done by explicit LOAD commands into the ring, not by the
+  sequencer. The issuer knows the footprints of every destination tile, so it
+  loads the union of the rows and words that all tiles naming an entry read.
+  A ring entry loaded for one tile alone could lack words the next tile needs.
+* Tokens return in command order, which makes FENCE trivial and keeps the
+  token queue small.
+* The slot table swaps an in-place blit's attachment when the blit is
+  accepted, not when its last write lands. A blit accepted in between would
+  otherwise resolve the old mapping.
+* A write waits for older writes as well as older reads. Otherwise a late
+  LOAD could land under a blit's result.
+* The pixel backend handshake is an ordering point, and commands wait for
+  older backend writes. The plan left backend writes unordered against
+  commands.
+* After every reset the load engine sends a flush request with tag 7 and
+  drops beats until its last beat, so a stale beat can never match a new tag.
+* A blit's writes are released 13 cycles after its last grant, with the
+  arbiter's compare against the write queue covering words not yet written.
+  The plan described this as a window of the destinations granted in the last
+  13 cycles.
+* The plan counted A0 into the grant-to-write latency (10 cycles, 11 for
+  RGB565). Counted from the grant, it is 9 and 10.
+* The grant's compare with the write queue is computed in A0c against the
+  queue's next contents, and the grant only masks it by the entries still
+  valid. The plan placed the whole compare in the grant cycle, where it would
+  sit on the path to the macros.
