@@ -1,0 +1,101 @@
+# blt: tile blit engine
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := place
+.DELETE_ON_ERROR:
+
+# ---------------------------------------------------------------------------
+# Physical flow, synthesis to legal placement
+#
+# Every stage reads the previous stage's database from $(FLOW_DIR) and writes
+# its own. OpenROAD runs on 8 threads (set in flow/config.tcl).
+# ---------------------------------------------------------------------------
+
+DESIGN_JSON ?= design.json
+FLOW_DIR := build/blt
+STAGE_TIMEOUT ?= 30m
+
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+FLOW_SETTINGS := flow/config.tcl
+CONSTRAINTS := constraints/blt.sdc constraints/blt_scan.sdc constraints/blt_flow.sdc
+OPENROAD := QT_QPA_PLATFORM=offscreen timeout $(STAGE_TIMEOUT) openroad -no_init -no_splash -exit
+
+# Runs one OpenROAD stage and notes its time: $(call stage,NAME)
+define stage
+	@mkdir -p $(FLOW_DIR)
+	@start=$$(date +%s); \
+	$(OPENROAD) flow/$(1).tcl -log $(FLOW_DIR)/$(1).log > /dev/null; status=$$?; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(FLOW_DIR)/runtimes.txt; \
+	if [ $$status -ne 0 ]; then tail -20 $(FLOW_DIR)/$(1).log; exit $$status; fi
+endef
+
+$(FLOW_DIR)/synth.v: $(RTL_FILES) flow/synth.tcl flow/blt_clock_gate.sv flow/abc.script $(FLOW_SETTINGS)
+	@mkdir -p $(FLOW_DIR)
+	@rm -f $(FLOW_DIR)/runtimes.txt
+	@start=$$(date +%s); \
+	RTL_FILES="$(RTL_FILES)" timeout $(STAGE_TIMEOUT) yosys -q -l $(FLOW_DIR)/synth.log -c flow/synth.tcl > /dev/null; status=$$?; \
+	echo "synth $$(( $$(date +%s) - start )) s" >> $(FLOW_DIR)/runtimes.txt; \
+	if [ $$status -ne 0 ]; then tail -20 $(FLOW_DIR)/synth.log; exit $$status; fi
+
+$(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/synth.v flow/floorplan.tcl $(CONSTRAINTS) $(FLOW_SETTINGS)
+	$(call stage,floorplan)
+
+$(FLOW_DIR)/2_2_scan.odb: $(FLOW_DIR)/2_1_floorplan.odb flow/scan_replace.tcl
+	$(call stage,scan_replace)
+
+$(FLOW_DIR)/2_3_pdn.odb: $(FLOW_DIR)/2_2_scan.odb flow/pdn.tcl
+	$(call stage,pdn)
+
+$(FLOW_DIR)/3_1_global_place.odb: $(FLOW_DIR)/2_3_pdn.odb flow/global_place.tcl
+	$(call stage,global_place)
+
+$(FLOW_DIR)/3_2_scan_stitch.odb: $(FLOW_DIR)/3_1_global_place.odb flow/scan_stitch.tcl
+	$(call stage,scan_stitch)
+
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_2_scan_stitch.odb flow/place.tcl
+	$(call stage,place)
+
+# Congestion estimate and layout picture, outside CI
+$(FLOW_DIR)/reports/place.png: $(FLOW_DIR)/3_place.odb flow/place_report.tcl flow/image.tcl
+	$(call stage,place_report)
+
+.PHONY: synth floorplan place check-floorplan check-floorplan-bad flow-ci clean-flow
+
+synth: $(FLOW_DIR)/synth.v
+floorplan: $(FLOW_DIR)/2_3_pdn.odb
+place: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/reports/place.png
+
+# Floorplan and scan targets held against the placed database
+check-floorplan: $(FLOW_DIR)/3_place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl -log $(FLOW_DIR)/check_floorplan.log
+
+# The same check must reject a database in which one bank is flipped
+define flip_bank
+set block [ord::get_db_block]
+foreach inst [$$block getInsts] {
+  if {[regexp {^g_bank\\?\[5\\?\]} [$$inst getName]]} {
+    $$inst setPlacementStatus PLACED
+    $$inst setOrient R0
+    $$inst setPlacementStatus FIRM
+  }
+}
+write_db $(FLOW_DIR)/check_flipped.odb
+endef
+export flip_bank
+
+check-floorplan-bad: $(FLOW_DIR)/3_place.odb
+	@echo "read_db $(FLOW_DIR)/3_place.odb" > $(FLOW_DIR)/flip_bank.tcl
+	@echo "$$flip_bank" >> $(FLOW_DIR)/flip_bank.tcl
+	@$(OPENROAD) $(FLOW_DIR)/flip_bank.tcl > /dev/null
+	@if CHECK_DB=$(FLOW_DIR)/check_flipped.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	    -log $(FLOW_DIR)/check_floorplan_bad.log > /dev/null; then \
+	  echo "check_floorplan accepted a database with bank 5 flipped"; exit 1; \
+	fi
+	@grep "^FAIL" $(FLOW_DIR)/check_floorplan_bad.log
+	@echo "check_floorplan rejected the flipped bank, as it must"
+
+# CI: the flow through placement, then the floorplan check and its negative case
+flow-ci: check-floorplan check-floorplan-bad
+
+clean-flow:
+	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.log $(FLOW_DIR)/synth.v $(FLOW_DIR)/reports
