@@ -99,3 +99,38 @@ flow-ci: check-floorplan check-floorplan-bad
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.log $(FLOW_DIR)/synth.v $(FLOW_DIR)/reports
+
+# ---------------------------------------------------------------------------
+# Verification
+# ---------------------------------------------------------------------------
+
+.PHONY: bench mutants model early
+
+# The testbench on the RTL, through the sign-off command
+bench:
+	signoff run signoff/blt.toml --only lock,design,bench -j 6 --out build/signoff_bench
+
+mutants:
+	signoff run signoff/blt.toml --only mutants -j 6 --out build/signoff_mutants
+
+# Constraints and taps on the placed database
+early: $(FLOW_DIR)/3_place.odb
+	signoff run signoff/blt.toml --early $(FLOW_DIR)/3_place.odb -j 8
+
+# Ordering models, outside CI (Debian package rumur)
+MODEL_DIR := build/model
+MODELS := ordering pipeline
+
+model:
+	@command -v rumur >/dev/null || { echo "model: rumur not found, install the Debian package rumur" >&2; exit 1; }
+	@command -v cc >/dev/null || { echo "model: no C compiler (cc) found" >&2; exit 1; }
+	@mkdir -p $(MODEL_DIR)
+	@set -e; for name in $(MODELS); do \
+	  rumur --deadlock-detection stuck --threads 2 -o $(MODEL_DIR)/$$name.c model/$$name.m; \
+	  cc -std=c11 -O2 -mcx16 -o $(MODEL_DIR)/$$name $(MODEL_DIR)/$$name.c -lpthread; \
+	  if timeout 300 $(MODEL_DIR)/$$name > $(MODEL_DIR)/$$name.log 2>&1 \
+	     && grep -q "No error found" $(MODEL_DIR)/$$name.log; then \
+	    echo "model $$name: $$(grep "rules fired in" $(MODEL_DIR)/$$name.log | sed "s/^[[:space:]]*//")"; \
+	  else grep -v "states explored" $(MODEL_DIR)/$$name.log | tail -40 >&2; \
+	    echo "model $$name: FAILED, see $(MODEL_DIR)/$$name.log" >&2; exit 1; fi; \
+	done
