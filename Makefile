@@ -12,7 +12,8 @@ SHELL := /bin/bash
 # ---------------------------------------------------------------------------
 
 DESIGN_JSON ?= design.json
-FLOW_DIR := build/blt
+FLOW_DIR ?= build/blt
+export FLOW_DIR
 STAGE_TIMEOUT ?= 30m
 
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
@@ -101,6 +102,69 @@ clean-flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.log $(FLOW_DIR)/synth.v $(FLOW_DIR)/reports
 
 # ---------------------------------------------------------------------------
+# Physical flow, clock tree to GDS
+#
+# The same stage pattern on 4 threads, with each stage's peak memory noted
+# beside its time. To run the stages on a copy of a placed database, put it in
+# build/NAME and give make FLOW_DIR=build/NAME -o build/NAME/3_place.odb.
+# ---------------------------------------------------------------------------
+
+# Runs one OpenROAD script with a log of its own, with optional environment
+# settings: $(call backend_stage,SCRIPT,LOG,SETTINGS)
+BACKEND_OPENROAD = QT_QPA_PLATFORM=offscreen timeout $(STAGE_TIMEOUT) openroad -no_init -no_splash -exit
+
+define backend_stage
+	@mkdir -p $(FLOW_DIR)
+	@start=$$(date +%s); \
+	$(3) /usr/bin/time -f "%M" -o $(FLOW_DIR)/$(2).memory env $(BACKEND_OPENROAD) $(1) -log $(FLOW_DIR)/$(2).log > /dev/null; \
+	status=$$?; \
+	echo "$(2) $$(( $$(date +%s) - start )) s $$(( $$(tail -1 $(FLOW_DIR)/$(2).memory) / 1024 )) MB" >> $(FLOW_DIR)/runtimes.txt; \
+	if [ $$status -ne 0 ]; then tail -20 $(FLOW_DIR)/$(2).log; exit $$status; fi
+endef
+
+$(FLOW_DIR)/4_1_cts.odb: $(FLOW_DIR)/3_place.odb flow/cts.tcl $(FLOW_SETTINGS)
+	$(call backend_stage,flow/cts.tcl,cts)
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_1_cts.odb flow/cts_repair.tcl $(CONSTRAINTS)
+	$(call backend_stage,flow/cts_repair.tcl,cts_repair)
+
+$(FLOW_DIR)/reports/clock_cts.rpt: $(FLOW_DIR)/4_cts.odb scripts/clock_report.tcl
+	@CLOCK_DB=$(FLOW_DIR)/4_cts.odb CLOCK_REPORT=$@ $(OPENROAD) scripts/clock_report.tcl \
+	  -log $(FLOW_DIR)/clock_cts.log > /dev/null || { tail -20 $(FLOW_DIR)/clock_cts.log; exit 1; }
+
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb flow/global_route.tcl
+	$(call backend_stage,flow/global_route.tcl,global_route)
+
+# Detailed routing alone can take over an hour on 4 threads
+$(FLOW_DIR)/5_2_route.odb: STAGE_TIMEOUT = 150m
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb flow/detail_route.tcl
+	$(call backend_stage,flow/detail_route.tcl,detail_route)
+
+$(FLOW_DIR)/5_3_fill.odb: $(FLOW_DIR)/5_2_route.odb flow/fill.tcl
+	$(call backend_stage,flow/fill.tcl,fill)
+
+# Database, DEF, netlist and GDS in one session
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_3_fill.odb flow/final.tcl
+	$(call backend_stage,flow/final.tcl,final)
+
+$(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
+
+# SPEF and timing report of each corner, one session a corner
+$(FLOW_DIR)/6_final.%.spef: $(FLOW_DIR)/6_final.odb
+	$(call backend_stage,flow/final.tcl,final_$*,CORNER=$*)
+
+$(FLOW_DIR)/reports/clock_final.rpt: $(FLOW_DIR)/6_final.slow.spef $(FLOW_DIR)/6_final.fast.spef scripts/clock_report.tcl
+	@CLOCK_DB=$(FLOW_DIR)/6_final.odb CLOCK_REPORT=$@ $(OPENROAD) scripts/clock_report.tcl \
+	  -log $(FLOW_DIR)/clock_final.log > /dev/null || { tail -20 $(FLOW_DIR)/clock_final.log; exit 1; }
+
+.PHONY: cts route final gds
+
+cts: $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/reports/clock_cts.rpt
+route: $(FLOW_DIR)/5_3_fill.odb
+final: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.slow.spef $(FLOW_DIR)/6_final.fast.spef $(FLOW_DIR)/reports/clock_final.rpt
+gds: $(FLOW_DIR)/6_final.gds
+
+# ---------------------------------------------------------------------------
 # Verification
 # ---------------------------------------------------------------------------
 
@@ -134,3 +198,13 @@ model:
 	  else grep -v "states explored" $(MODEL_DIR)/$$name.log | tail -40 >&2; \
 	    echo "model $$name: FAILED, see $(MODEL_DIR)/$$name.log" >&2; exit 1; fi; \
 	done
+
+# SLVT share of the placed cells, and the same check seen to fail on a limit of 5%
+.PHONY: check-vt check-vt-bad
+check-vt: $(FLOW_DIR)/3_place.odb
+	$(OPENROAD) scripts/vt_share.tcl
+
+check-vt-bad: $(FLOW_DIR)/3_place.odb
+	@if SLVT_LIMIT=5 $(OPENROAD) scripts/vt_share.tcl; then \
+	  echo "vt_share accepted a 5% limit"; exit 1; fi
+	@echo "vt_share rejected a 5% limit, as it must"

@@ -6,9 +6,9 @@ requirements and the plan alone. The review worked concrete cases through the
 plan step by step (area and pins against the floorplan, timing budgets across
 corners, the clock and power plans, and the block's own hazards), recomputed
 its budgets and kept only faults that a failing case shows. Rows R1 to R11 come
-from that review. Rows R12 to R17 come from a second review of the plan after
-the interface had changed its ordering rules. Every fix is now part of the
-specification.
+from that review. Rows R12 to R17 come from a second review of the plan, which
+worked cases of command ordering, resets and the pixel backend. Every fix is
+now part of the specification.
 
 The last column names the run that covers each case. The bench runs are
 ``+test=NAME`` runs of the top-level testbench, the models run under
@@ -168,3 +168,24 @@ and the sign-off run. Their results are kept with the runs.
      - The handshake is the ordering point, and commands wait for older
        backend writes.
      - ``+test=ordering``, ``+test=inplace``
+   * - R18
+     - Found by the message model. A pixel backend write that follows a
+       CONFIG is translated through the slot table as soon as the CONFIG is
+       registered, which is before the CONFIG applies, so it lands in the old
+       mapping (for example a write to an attachment that the CONFIG adds is
+       dropped).
+     - high
+     - A backend write is translated only when no registered CONFIG is
+       waiting to apply.
+     - ``model/ordering.m``, ``+test=ordering`` (backend writes right after a
+       CONFIG, with a held STORE in front)
+   * - R19
+     - Found at placement. The grant cycle selects each bank's address and
+       write data from the grant decision, 29 logic levels and about 840 ps,
+       where the plan allows about 200 ps for the write data. With the SRAM
+       clock 85 to 100 ps early (R11) these paths fail after the clock tree.
+     - high
+     - The write queue keeps its head word in a fixed register, and the pin
+       multiplexers select from registered state, so only the macro enables
+       wait for the grant.
+     - Placed timing at SS (run records r03 and after)

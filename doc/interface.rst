@@ -523,8 +523,8 @@ undefined until written again.
 Throughput
 ----------
 
-The block writes LANES destination pixels a clock (4 in this design). A 32 x 32
-destination tile takes 256 cycles plus the pipeline fill, which overlaps with
+The block writes LANES destination pixels a clock (2 in this design). A 32 x 32
+destination tile takes 512 cycles plus the pipeline fill, which overlaps with
 the previous blit when the two do not depend on each other. A blit that reads
 the result of the blit before it starts 13 cycles after that blit's last
 source read at the earliest.

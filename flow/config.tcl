@@ -1,7 +1,7 @@
 # Flow configuration shared by every stage
 
 set design blt
-set build_dir build/blt
+set build_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/blt"}]
 set threads 8
 
 # Kit
@@ -112,3 +112,76 @@ proc report_to {file body} {
   uplevel 1 $body
   utl::redirectFileEnd
 }
+
+# ---------------------------------------------------------------------------
+# Back end, clock tree to final views
+# ---------------------------------------------------------------------------
+
+# OpenROAD threads from the clock tree on
+set backend_threads 4
+
+# Timing corners: SS for setup, FF for hold, the bank's typical view in both
+set corners {slow fast}
+array set corner_liberty {slow SS fast FF}
+
+proc read_cell_lefs {} {
+  global tech_lef cell_lefs sram_lef
+  read_lef $tech_lef
+  foreach file $cell_lefs {
+    read_lef $file
+  }
+  read_lef $sram_lef
+}
+
+# Both corners in one session, for the tree and for repair
+proc read_corner_views {} {
+  global sram_lib corners corner_liberty vt_flavours
+  read_cell_lefs
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [cell_libraries $corner_liberty($corner) $vt_flavours] {
+      read_liberty -corner $corner $file
+    }
+    read_liberty -corner $corner $sram_lib
+  }
+}
+
+# One corner alone, for extraction and the final reports
+proc read_single_corner_views {corner} {
+  global sram_lib corner_liberty vt_flavours
+  read_cell_lefs
+  foreach file [cell_libraries $corner_liberty($corner) $vt_flavours] {
+    read_liberty $file
+  }
+  read_liberty $sram_lib
+}
+
+# Clock tree. The platform estimates clock wires at 51 ohm/um, while the tree
+# is routed on M4 to M7, so the estimate uses M5 (19 ohm/um).
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L}
+
+# Bank clock branch: one buffer beside each bank's clock pin, fed from the
+# register tree at the point that makes the bank clock early by this much at
+# FF. The bank's 50 ps input hold applies at every corner.
+set sram_branch_buffer BUFx4_ASAP7_75t_L
+set sram_clock_target 55.0
+set sram_clock_minimum 45.0
+
+# Timing repair after the tree, in ps
+set hold_margin 5.0
+set setup_margin 0.0
+
+# Global route: ASAP7's M2 and M3 carry the cell pins and rails, so they are
+# derated harder than the layers above
+set layer_adjustments {M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.15 M7 0.15}
+
+# Fill after routing. Decap cells carry M1 shapes that can break spacing to
+# the routed wires, so only the plain fillers are used.
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# Final views
+set extraction_rules $platform/rcx_patterns.rules
+set klayout_tech $platform/KLayout/asap7.lyt
+set cell_gds [lmap vt $vt_flavours {string cat $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds}]

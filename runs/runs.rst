@@ -1,0 +1,55 @@
+Runs
+====
+
+One row for each run that decided something. Timing is setup at the slow
+corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the SRAM and 25 ps of
+uncertainty. Clocks are ideal up to placement. Area is the standard-cell area
+from synthesis, without the eight SRAMs (11,007 um2 by their Liberty).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - LANES
+     - Stage reached
+     - Cells (synthesis)
+     - Cell area (um2)
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+   * - :doc:`r01_lanes`
+     - c9c0518 (LANES 4 in the working tree before it)
+     - 4 and 2
+     - synthesis
+     - 77,052 and 52,827
+     - 9,317 and 6,548
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+   * - :doc:`r02_place_four_lanes`
+     - working tree before c9c0518
+     - 4
+     - placement
+     - 75,331
+     - 9,074
+     - -105.3
+     - -92.0
+     - not timed
+     - 0 (estimate)
+     - not routed
+   * - :doc:`r03_place_two_lanes`
+     - 8eafec6
+     - 2
+     - placement
+     - 52,886
+     - 6,552
+     - -29.5
+     - -13.2
+     - not timed
+     - 0 (estimate)
+     - not routed

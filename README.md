@@ -1,0 +1,78 @@
+# blt: tile blit engine
+
+`blt` is the blit and format-convert engine of a mobile GPU core's tile
+buffer. It holds eight 32 x 32 tile slots in eight single-port SRAM banks
+(`fakeram_256x128`), loads and stores tiles over two 128-bit memory ports,
+takes pixel backend writes, and magnifies (1x to 4x), flips and converts one
+color attachment into another with bilinear filtering in two lanes, two
+destination pixels a clock. It is built as one flat ASAP7 hard macro at
+1.125 GHz. The design is not signed off yet.
+
+![Placed blt, run r03](runs/images/place_r03.png)
+
+Placed database of run r03 (commit 8eafec6): the eight banks in two mirrored
+double columns on the west and east edges, the monitor keep-out (dark red)
+left of centre, and the logic between the columns.
+
+## Targets and results
+
+Figures come from commit 8eafec6 unless a row says otherwise. Timing up to
+placement uses ideal clocks.
+
+| Target | Specification | Measured | Source | Status |
+|---|---|---|---|---|
+| Core clock | 888.8 ps at SS (0.63 V, 100 C), setup 25 ps, hold 8 ps, hold also at FF | WNS -29.5 ps, TNS -13.2 ns at placement | run r03 | open: no clock tree or routing yet |
+| Scan shift | 200 MHz, 16 chains | 16 chains stitched by location | run r03 | open: shift timing and flush not run |
+| Size | about 50,000 cells, LANES 2 to 4 | 52,886 cells at LANES = 2 (77,052 at 4) | runs r01, r03 | closed: LANES = 2 |
+| Vt | SLVT at most 32% of cells | 7.8% of placed cells | `make check-vt`, run r03 | met at placement |
+| Outline | 1.2:1, 46% starting utilization | core 215.35 x 180.36 um, 45.8% | run r03 floorplan log | met at floorplan, not frozen |
+| Keep-out | 20 x 20 um hole, 2 um halo, at 40% / 55%; no cells, no M1 to M5 | hard blockage and M1 to M5 blockages, no cell inside | `make check-floorplan` | met at placement |
+| Edges | cmd, cpl, pb west; ld, st east | pins on their edges | `make check-floorplan` | met at placement |
+| Layers | signals M1 to M7, M8 and M9 power | no signal above M7 | `make check-floorplan` | met at placement |
+| Static IR drop | 3% per rail, 3 mW per SRAM | not run | | open |
+| Sustained workload | at least 875 permille of peak | 998 permille | `signoff --only bench`, commit 8eafec6 | met on RTL |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 15 of 20 | `signoff --only mutants`, commit c9c0518 | met; survivors get better tests |
+| Coverage | 90% of lines and branches | not run | | open (from RTL freeze) |
+| Sign-off | SIGNOFF PASS at every level | not run on a layout | | open |
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module a file, top `blt` |
+| `tb/` | the self-checking top-level testbench and its reference model |
+| `model/` | the SRAM simulation model and the two Murphi ordering models |
+| `constraints/` | SDC for the functional and scan shift modes |
+| `flow/` | Yosys and OpenROAD scripts, one a stage, and their settings |
+| `scripts/` | the project's own checks (floorplan and scan, SLVT share) |
+| `signoff/` | the sign-off configuration and the specification's limits |
+| `doc/` | specification, interface, design review, ordering models, integration notes |
+| `runs/` | the table of runs and a record of each run that decided something |
+
+## Tools
+
+The project needs the installed sign-off command `signoff` (only its SIGNOFF
+PASS signs the design off), Yosys with `read_slang`, OpenROAD, Verilator,
+Icarus Verilog and KLayout, all on the build machine, and the ASAP7 kit in
+`$FLOW_HOME/platforms/asap7`. `make model` also needs the Debian package
+`rumur` and a C compiler.
+
+## Running
+
+| Command | What it does |
+|---|---|
+| `bash .ci/run` | the landing checks: lock, bench and mutants, the flow through placement, the early sign-off on the placed database, the floorplan, scan and SLVT checks |
+| `make place` | synthesis to the placed database in `build/blt/` (about 9 minutes on 8 threads) |
+| `make bench` | the ten testbench runs on the RTL through `signoff` |
+| `make mutants` | the mutant runs |
+| `make model` | the Murphi ordering models (outside CI) |
+
+The test command is `bash .ci/run`.
+
+## Open
+
+The clock tree, routing, GDS and a whole sign-off run have not been made yet,
+so timing with a real clock tree, hold, IR drop, DRC and LVS are open, and so
+are the scan shift simulation, the four-state reset simulation, coverage and
+the hand-off views. The design is one level, so flat timing across a hierarchy
+does not apply. The outline is not frozen until RTL freeze.
