@@ -53,3 +53,14 @@ from synthesis, without the eight SRAMs (11,007 um2 by their Liberty).
      - not timed
      - 0 (estimate)
      - not routed
+   * - :doc:`r04_place_shallow_grant`
+     - 027e04a
+     - 2
+     - placement
+     - 52,982
+     - 6,537
+     - +2.5
+     - 0.0
+     - not timed
+     - 0 (estimate)
+     - not routed
