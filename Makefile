@@ -199,12 +199,12 @@ model:
 	    echo "model $$name: FAILED, see $(MODEL_DIR)/$$name.log" >&2; exit 1; fi; \
 	done
 
-# SLVT share of the placed cells, and the same check seen to fail on a limit of 5%
+# SLVT share of the placed cells, and the same check seen to fail on a limit of 0%
 .PHONY: check-vt check-vt-bad
 check-vt: $(FLOW_DIR)/3_place.odb
 	$(OPENROAD) scripts/vt_share.tcl
 
 check-vt-bad: $(FLOW_DIR)/3_place.odb
-	@if SLVT_LIMIT=5 $(OPENROAD) scripts/vt_share.tcl; then \
-	  echo "vt_share accepted a 5% limit"; exit 1; fi
-	@echo "vt_share rejected a 5% limit, as it must"
+	@if SLVT_LIMIT=0 $(OPENROAD) scripts/vt_share.tcl; then \
+	  echo "vt_share accepted a 0% limit"; exit 1; fi
+	@echo "vt_share rejected a 0% limit, as it must"

@@ -208,19 +208,32 @@ Pipeline model
 ``model/pipeline.m`` follows the blit pipeline and the bank arbiter cycle by
 cycle, with one rule for the clock edge. The blit front takes a job from the
 tracker's job register through the intake, walk, lane and tap registers into
-A1. In A1 the group is granted whole or not at all, and it is refused while
-any of its words (window reads and a merge read) matches a write queue entry.
-A granted group travels eight fixed stages to W, where it joins its
-destination word, and the word's last group pushes it into the 4-entry write
-queue. Per bank the grant order is the queue head when the queue is full, an
-aged command-side request, the blit group, the queue head, and then the store
-read and the load write in turn. A merge read that shares its bank with a
-window read of another address is split off and granted a cycle ahead of its
-group, as the sequencer does. The tracker side holds the start rule of the
-message model, the read release one cycle after the last group's grant, the
-write release ``WRITE_WINDOW`` (13) cycles after that, and the early release
-when the job's last word is written. A store reads from the cycle after it
-starts. A load waits any number of cycles for its beat before it requests.
+A1. In A1 the group is granted whole or not at all. A granted group travels
+eight fixed stages to W, where it joins its destination word, and the word's
+last group pushes it into the 4-entry write queue. A merge read that shares
+its bank with a window read of another address is split off and granted a
+cycle ahead of its group, as the sequencer does.
+
+The arbiter is modelled bank by bank as it is built. Each bank first picks the
+requester whose address it drives: the queue head when the queue is full, an
+aged claim, a group that is clear of the compare, the head, and then the
+holder of the load and backend write path or the store, in rotation. A group
+clear of the compare keeps its banks in a cycle in which it is refused, and a
+group held by the compare keeps none. The holder of the write path is chosen
+before the compare, and a pick that the compare or a granted merge read then
+holds back leaves its bank idle. A group with a merge read is refused while
+the store has an aged claim, and a store read that is not aged loses to a
+granted merge read, because the two share one read data path. The rotation
+keeps one order bit for each pair of the three command-side engines.
+
+The tracker side holds the start rule of the message model, the read release
+one cycle after the last group's grant, the write release ``WRITE_WINDOW``
+(13) cycles after that, and the early release when the job's last word is
+written. A store reads from the cycle after it starts. A load waits any number
+of cycles for its beat, and the backend write any number of cycles for its
+transfer, before it requests. Every command-side request is then held until
+it is granted, as in the RTL, which is what lets the arbiter register an aged
+claim a cycle ahead.
 
 Data is the writer's index in command order plus one, so every access can be
 compared with the version that command order gives it.
@@ -234,8 +247,8 @@ compared with the version that command order gives it.
      - 2, with addresses 0 and 1 shared by all commands and 2 and 3 written
        by the second blit and by no other blit
    * - Commands
-     - first blit, second blit, an optional third blit, STORE, LOAD, in this
-       order, one word each for STORE and LOAD
+     - first blit, second blit, an optional third blit, STORE, LOAD and a
+       pixel backend write, in this order, one word each for the last three
    * - First blit
      - one word (0, 0) from reads of (0, 1) and (1, 1), in one group, one
        group with a merge read on a free bank, or two groups with a split
@@ -246,18 +259,24 @@ compared with the version that command order gives it.
        group that reads the first blit's word
    * - Third blit
      - none, or one group that reads the first blit's word
+   * - Command-side words
+     - STORE (0, 0), (1, 1), (1, 2) or (1, 0), LOAD (0, 0), (1, 1), (0, 3)
+       or (1, 0), backend write (0, 1) or (1, 3)
    * - Pipeline to W
      - 8 stages, as in the RTL
    * - Ageing
      - 4 cycles instead of 16
 
-Every combination of the shapes and of four words each for STORE and LOAD is
-a start state (384 in all). The environment chooses in each cycle whether the
-store buffer has room and whether a load beat has arrived.
+Every combination of the shapes and the command-side words is a start state
+(768 in all). The environment chooses in each cycle whether the store buffer
+has room, whether a load beat has arrived and whether the backend write is
+transferred. The clock rule offers each choice only in a cycle in which it
+can change something, which cuts the rules fired to a fifth without losing a
+behaviour.
 
 The age of 4 cycles is short enough for a command-side request to age while
 a 16-group blit holds its bank. No property depends on the number itself, but
-the command-side wait bound is the age plus one.
+the command-side wait bound is the age plus two.
 
 .. list-table:: Properties of the pipeline model
    :header-rows: 1
@@ -271,16 +290,21 @@ the command-side wait bound is the age plus one.
        writer's version
      - holds
    * - Write order
-     - Every write (queue head or load) finds the version of the writer
-       before it in command order
+     - Every write (queue head, load or backend) finds the version of the
+       writer before it in command order
      - holds
    * - Queue depth
      - No word is pushed into a full queue that is not written in the same
        cycle
      - holds
+   * - Bank pins
+     - No bank has two requesters picked for its address, every bank of a
+       granted group is picked for the group, and a store read and a merge
+       read are never granted in one cycle
+     - holds
    * - Bounded wait
-     - A group waits at most 2 cycles in A1, the queue head at most 12 and a
-       command-side request at most 5 (the age plus one)
+     - A group waits at most 3 cycles in A1, the queue head at most 12 and a
+       command-side request at most 6 (the age plus two)
      - holds, each bound fails when lowered by one
    * - Write limit
      - A word none of whose later groups was refused and that never queued
@@ -299,6 +323,17 @@ g + 1 to g + 4, push at the end of g + 12 and write in g + 13. At four lanes
 the worst word takes 11 cycles. A register added on the side-to-center wire
 would therefore break the limit at two lanes.
 
+The wait bounds come from the three command-side engines. In the shortest
+trace the one-word second blit holds bank 1 from cycle 9 to 12 while the
+STORE of (1, 1), the LOAD of (1, 0) and the backend write of (1, 3) wait on
+it. The backend write and the store age in cycle 12 and the backend write,
+ahead of the store, takes the bank. The load ages in cycle 13 and is also
+ahead of the store, which is granted in cycle 14 after 6 cycles of waiting.
+Each of the three claims refuses the group once, which gives its 3 cycles.
+With the age of 16 the command-side bound is 18 cycles. A request that the
+compare holds back waits for its word instead, which no trace at this size
+reaches (see below).
+
 .. list-table:: Run of the pipeline model
    :header-rows: 1
 
@@ -307,9 +342,38 @@ would therefore break the limit at two lanes.
      - Rules fired
      - Time
    * - ``pipeline.m``
-     - 106,946
-     - 425,696
-     - 16 s with 2 threads (407-bit states)
+     - 622,574
+     - 1,030,714
+     - 54 s with 2 threads (442-bit states)
+
+Holding the banks of a refused group
+------------------------------------
+
+The rule that a refused group keeps its banks exists for the bank pins, not
+for order. A copy of the model in which a refused group holds nothing while
+its address is still selected, as the RTL selects it, fails the pin check in
+cycle 15. The second blit's group is refused by the load's aged claim on
+bank 1, and the head of the queue, the first blit's word, takes bank 0, where
+the group's address is also selected. A copy in which a refused group neither
+holds nor drives its banks, which is the arbiter before the pin selects were
+moved ahead of the grant, passes every property (627,115 states). So either
+rule is correct as ordering, and only the one built lets the address select
+ignore the grant.
+
+A group held by the compare must leave its banks to the head, because the
+head may be the very word it waits for. A copy in which such a group also
+holds its banks was expected to stick, but it passes at this size, with the
+13-cycle window and also with the write release moved to 10 and 9 cycles
+after the read release (645,631 and 648,859 states, wait bounds lifted).
+The held group does appear at the shorter windows, but every time the queue
+fills behind its blocked head, and the full queue's head is written ahead of
+the group. A hang needs a blocked head on one of the group's banks with fewer
+than four words queued and nothing left in the pipe, which takes longer jobs
+than the model holds. The same shortened runs of the correct model hold
+every property (626,031 states at 10 cycles and 628,881 at 9) once the wait
+bounds are lifted, because a request that the compare holds back waits for
+its word. These runs are the only place where a writer that the compare
+holds back meets the write path rule.
 
 Broken rules in the pipeline model
 ----------------------------------
@@ -323,9 +387,9 @@ Broken rules in the pipeline model
    * - Store read skips the compare
      - stale read
      - The first blit queues word (0, 0) in cycle 15, and the 16-group
-       second blit keeps bank 0 until cycle 25. The window ends in cycle 21,
-       the STORE of (0, 0) requests from cycle 22, ages, and in cycle 26 its
-       claim takes bank 0 ahead of the queue head.
+       second blit keeps bank 0 until cycle 25. The STORE of (0, 0) requests
+       from cycle 22, ages, and in cycle 26 its claim takes bank 0 ahead of
+       the queue head.
    * - Write release 5 cycles after the read release
      - stale read
      - The first blit's last group is granted in cycle 6, the STORE of its
@@ -333,8 +397,8 @@ Broken rules in the pipeline model
        word is pushed into the queue.
    * - No ageing
      - command side waits too long
-     - A STORE of (1, 1) requests from cycle 8 while the 16-group second
-       blit holds both banks every cycle.
+     - A STORE of (1, 1) requests from cycle 6 while the LOAD, the first
+       blit and the 16-group second blit take bank 1 in every cycle.
    * - One more stage before W
      - write limit
      - The one-word, four-group second blit writes its word 14 cycles after
@@ -342,17 +406,25 @@ Broken rules in the pipeline model
    * - Commands also wait for younger commands
      - stuck state
      - The first blit and the LOAD wait for each other at reset.
+   * - A refused group holds nothing
+     - two requesters on one bank's address
+     - as in the section above
+   * - A group held by the compare holds its banks
+     - not seen to fail
+     - as in the section above
 
-Two broken rules were not seen to fail. Without the compare for the blit
-group, and without it for load writes, the model still holds. A blit or a
-load that waits for the first blit's write release reaches the banks at
-least 20 cycles after that blit's last grant. By then the word has been
-written, because the queue fills after three more words (at most 12 groups)
-and its head is then written first. A store is the one reader that starts
-early enough, one cycle after the release. With reads winning even over a
-full queue, no overflow appears either, because no job at this size makes a
-word a cycle for long enough to fill the queue behind a blocked head. Both
-checks need longer jobs than the model holds.
+Two more broken rules were not seen to fail. Without the compare for the blit
+group, and without it for load and backend writes, the model still holds, and
+it reaches exactly the same states. A blit, a load or a backend write that
+waits for the first blit's write release reaches the banks at least 20 cycles
+after that blit's last grant. By then the word has been written, because the
+queue fills after three more words (at most 12 groups) and its head is then
+written first. A store is the one reader that starts early enough, one cycle
+after the release. With reads winning even over a full queue, no overflow
+appears either, because no job at this size makes a word a cycle for long
+enough to fill the queue behind a blocked head. These checks need longer jobs
+than the model holds, and the rules for a write path holder that the compare
+holds back are only exercised by the shortened runs above.
 
 What the pipeline model leaves out
 ----------------------------------
@@ -362,10 +434,11 @@ What the pipeline model leaves out
   the first group of every job.
 * The gather and filter datapath. Only the control that travels with a group
   is kept, and data is checked at the grant.
-* The backend write. It shares the load's class, compare and ageing, so one
-  command-side writer stands for both. The round robin among three
-  requesters is reduced to two.
-* Multi-word stores and loads, and the store's ``st`` port. A store's read
-  release comes the cycle after its read, the earliest possible.
+* Addresses. A word stands for its bank and address, and the pin check
+  counts the requesters picked for a bank instead of comparing addresses.
+* Multi-word stores, loads and backend writes, and the store's ``st`` port. A
+  store's read release comes the cycle after its read, the earliest possible.
+  The backend write's tag and translation are in the message model, and here
+  it is simply the last command.
 * The 16-cycle age and jobs of hundreds of groups, which would run far past
   five minutes.

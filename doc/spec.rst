@@ -378,7 +378,9 @@ Bank arbiter
 
 Each bank takes one access per cycle. The requesters are the blit group (up to
 four window reads and one merge read, granted together or not at all), the
-head of the write queue, and the load, backend and store engines.
+head of the write queue, and the load, backend and store engines. A request
+that has waited 16 cycles is aged, and an aged request that matches no queue
+entry is an aged claim.
 
 .. list-table:: Priority at each bank
    :header-rows: 1
@@ -388,26 +390,72 @@ head of the write queue, and the load, backend and store engines.
    * - 1
      - Write queue head, when the queue holds four words
    * - 2
-     - A load, backend or store request that has waited 16 cycles
+     - Aged claim of the load, backend or store engine
    * - 3
-     - Blit group
+     - Blit group that is clear of the compare
    * - 4
      - Write queue head
    * - 5
-     - Load write, backend write and store read, in round robin
+     - Holder of the write path (load or backend) and store read, in rotation
 
 Reads win until the queue fills, so the filter keeps running through short
-bursts of writes. The ageing rule keeps a load, store or backend write from
-starving behind a long blit. Among the three, the one granted last goes to
-the back of the order. A grant drives the macro's address, ``ce_in`` and
-``we_in`` in the same cycle from registered requests, which is the one-cycle
-grant stage.
+bursts of writes, and ageing keeps a load, store or backend write from
+starving behind a long blit. Every bank picks the requester whose address and
+write data it drives from the requests and from registered state alone. Only
+the enables then wait for the compare and for the group's all-or-nothing
+grant, which keeps the one-cycle grant stage short enough for the wire to the
+macros.
 
-Any read (window, merge or store) and any load or backend write whose bank and
-address match a valid queue entry is not granted that cycle. Queue writes are
-never held by the compare, since they are the older access. The compare of an
-aged request is taken from a register, which is safe because its request has
-not changed for 16 cycles.
+A group that is clear of the compare holds every bank it requests, even in a
+cycle in which it is refused. It is refused when a full queue's head or an
+aged claim takes one of its banks, or when it carries a merge read and the
+store has an aged claim, because the merge read and the store read share one
+read data path. On the banks it holds, the head of a queue that is not full
+and the non-aged command side get nothing in that cycle, so a refused group
+leaves them idle. A group held by the compare holds nothing, so the head can write the
+word that the group is waiting for. If such a group held its banks, a head
+on one of them could only be written once the queue had filled.
+
+Load and backend writes share one write data path, and only the engine that
+holds it can be granted in a cycle. The holder is chosen before the compare.
+An engine competes for the path unless its request is aged and still matches
+a queue entry. If only one competes, it holds the path. If both compete, an
+aged claim beats a request that is not aged, and otherwise the rotation
+decides. On each bank the holder and the store are then ordered by the
+rotation, with an aged claim ahead of a request that is not aged. The one
+ahead is picked even when it then cannot go, because the compare holds it or,
+for a store that is not aged, because the group's merge read is granted. The
+bank then stays idle for the other one in that cycle. In the rotation each
+pair of engines keeps its own order, and a grant puts the granted engine
+behind the other one of every pair it belongs to.
+
+For example, take a store, a load and a backend write that all wait on bank
+5 behind a long blit. The backend write and the store age in the same cycle.
+The backend write goes first because it is ahead of the store, the load ages
+in the next cycle and also goes ahead of the store, and the store is granted
+one cycle later. A command-side request that no queue entry holds back
+therefore waits at most 18 cycles (the age and the two others), and a group
+is refused at most three cycles in a row.
+
+Write queue
+~~~~~~~~~~~
+
+The write queue holds four destination words and writes them in order. The
+oldest word sits in a head register, and the other three wait in a ring of
+three slots behind it. The head's data, bank and address therefore drive the
+bank pins without a multiplexer by pointer in the grant cycle. When the head
+is written, it is refilled from the ring or straight from the merge stage in
+the same edge. A full queue writes its head ahead of everything else, so the
+queue never refuses a word.
+
+The compare covers reads (window, merge and store) and load and backend
+writes. Any of them whose bank and address match a valid queue entry is not
+granted in that cycle. Queue writes are never held by the compare, since they
+are the older access. The group's compare is made in A0c, as described under
+Pipeline. An aged claim is registered a cycle ahead from the same compare
+against the queue's contents after the coming edge. A command-side request is
+held until it is granted, so the claim is still exact in the cycle it is
+used.
 
 Throughput
 ----------

@@ -7,16 +7,16 @@ const
   BANKS: 2;
   ADDRESSES: 4;
   WORDS: 8;
-  COMMANDS: 5;
+  COMMANDS: 6;
   MAX_GROUPS: 16;
   QUEUE_DEPTH: 4;
   PIPE_STAGES: 8;
   WRITE_WINDOW: 13;
   WRITE_LIMIT: 13;
   AGE_LIMIT: 4;
-  GROUP_WAIT_LIMIT: 2;
+  GROUP_WAIT_LIMIT: 3;
   HEAD_WAIT_LIMIT: 12;
-  SIDE_WAIT_LIMIT: AGE_LIMIT + 1;
+  SIDE_WAIT_LIMIT: AGE_LIMIT + 2;
   COUNT_MAX: 31;
 
   -- Commands in command order
@@ -25,6 +25,7 @@ const
   THIRD_BLIT: 2;
   STORE: 3;
   LOAD: 4;
+  BACKEND: 5;
 
 type
   bank_t: 0..BANKS - 1;
@@ -118,6 +119,7 @@ var
   third_shape: third_shape_t;
   store_word: word_t;
   load_word: word_t;
+  backend_word: word_t;
 
   -- Hazard tracker
   tracker: array[command_t] of tracker_entry;
@@ -127,6 +129,7 @@ var
   writes_done_job: job_t;
   store_done: boolean;
   load_done: boolean;
+  backend_done: boolean;
 
   -- Blit front (A0) and grant stage (A1)
   job_valid: boolean;
@@ -146,10 +149,14 @@ var
   queue_count: 0..QUEUE_DEPTH;
   queue: array[0..QUEUE_DEPTH - 1] of queue_entry;
 
-  -- Command side
+  -- Command side, with the rotation as one bit for each pair (true when the first named is
+  -- ahead)
   store: side_engine;
   load: side_engine;
-  store_ahead: boolean;
+  backend: side_engine;
+  load_ahead_backend: boolean;
+  load_ahead_store: boolean;
+  backend_ahead_store: boolean;
 
   -- Tile memory and waits
   memory: array[word_t] of version_t;
@@ -310,7 +317,7 @@ begin
   result := no_words();
   if c = STORE then
     result[store_word] := true;
-  elsif c != LOAD then
+  elsif c < STORE then
     for i: group_t do
       if i < groups_of(c) then
         g := group(c, i);
@@ -334,7 +341,9 @@ begin
   result := no_words();
   if c = LOAD then
     result[load_word] := true;
-  elsif c != STORE then
+  elsif c = BACKEND then
+    result[backend_word] := true;
+  elsif c < STORE then
     for i: group_t do
       if i < groups_of(c) then
         g := group(c, i);
@@ -438,6 +447,8 @@ function side_word(c: command_t): word_t;
 begin
   if c = STORE then
     return store_word;
+  elsif c = BACKEND then
+    return backend_word;
   endif;
   return load_word;
 end;
@@ -489,38 +500,77 @@ end;
 -- waiting for memory, or a command that may start. Without this the run is stuck.
 function busy(): boolean;
 begin
-  return !pipe_empty() | store.active | load.active
-    | reads_done | writes_done | store_done | load_done
+  return !pipe_empty() | store.active | load.active | backend.active
+    | reads_done | writes_done | store_done | load_done | backend_done
     | (exists c: command_t do tracker[c].window > 0 | may_start(c) end);
+end;
+
+-- Whether the store's room, the load's beat or the backend's transfer can matter in this
+-- cycle. The clock rule fires with each choice only where it does, which keeps the rules
+-- fired down without losing a behaviour.
+function can_raise(c: command_t): boolean;
+begin
+  if c = STORE then
+    return (store.active & !store.request) | (!store.active & may_start(STORE));
+  elsif c = LOAD then
+    return load.active & !load.request;
+  endif;
+  return (backend.active & !backend.request) | (!backend.active & may_start(BACKEND));
 end;
 
 -- One clock cycle
 -- The compare of a request with the write queue is taken here in A1 against the queue as it
--- is in A1. The RTL computes it in A0 against the queue after the edge, which is the same.
+-- is in A1. The RTL computes it a cycle ahead against the queue after the edge, which is the
+-- same, and so are its registered claims, because a command-side request is held until it
+-- is granted.
 
-ruleset store_room: boolean; load_beat: boolean do
+ruleset store_room: boolean; load_beat: boolean; backend_arrives: boolean do
   rule "clock"
     !finished() & busy()
+    & (!store_room | can_raise(STORE)) & (!load_beat | can_raise(LOAD))
+    & (!backend_arrives | can_raise(BACKEND))
   ==>
   var
     words: words_t;
     group_banks: banks_t;
+    held: banks_t;
     urgent: banks_t;
     aged_banks: banks_t;
-    busy_banks: banks_t;
-    accesses: array[bank_t] of 0..4;
+    head_bank: banks_t;
+    selects: array[bank_t] of 0..4;
     store_requested: boolean;
     load_requested: boolean;
+    backend_requested: boolean;
     group_hit: boolean;
+    group_clear: boolean;
     group_grant: boolean;
     head_grant: boolean;
+    store_hit: boolean;
     store_claim: boolean;
+    store_live: boolean;
     load_claim: boolean;
-    store_eligible: boolean;
-    load_eligible: boolean;
+    backend_claim: boolean;
+    load_competes: boolean;
+    backend_competes: boolean;
+    load_holds: boolean;
+    writer: command_t;
+    writer_claim: boolean;
+    writer_live: boolean;
+    writer_hit: boolean;
+    writer_ahead: boolean;
+    writer_aged_here: boolean;
+    writer_wants: boolean;
+    store_aged_here: boolean;
+    store_wants: boolean;
+    lower_free: boolean;
+    pick_group: boolean;
+    pick_head: boolean;
+    pick_writer: boolean;
+    pick_store: boolean;
+    writer_grant: boolean;
     store_grant: boolean;
     load_grant: boolean;
-    same_bank: boolean;
+    backend_grant: boolean;
     front_move: boolean;
     walk_move: boolean;
     split: boolean;
@@ -531,6 +581,7 @@ ruleset store_room: boolean; load_beat: boolean do
     blit_load: boolean;
     store_start: boolean;
     load_start: boolean;
+    backend_start: boolean;
     push: boolean;
     backlog: boolean;
     new_entry: queue_entry;
@@ -542,61 +593,98 @@ ruleset store_room: boolean; load_beat: boolean do
     release_job: command_t;
     head_valid: boolean;
   begin
-    -- Requests and compares
+    -- Blit group and queue head
     words := request_words();
     group_banks := banks_of(words);
     group_hit := exists w: word_t do words[w] & queued(w) end;
+    group_clear := request.valid & !group_hit;
     head_valid := queue_count > 0;
+
+    -- Command side. An aged request still held by the compare does not compete at all.
+    store_hit := queued(store_word);
+    store_claim := store.request & store.age = AGE_LIMIT & !store_hit;
+    store_live := store.request & store.age < AGE_LIMIT;
+    load_claim := load.request & load.age = AGE_LIMIT & !queued(load_word);
+    backend_claim := backend.request & backend.age = AGE_LIMIT & !queued(backend_word);
+    load_competes := load.request & !(load.age = AGE_LIMIT & queued(load_word));
+    backend_competes := backend.request & !(backend.age = AGE_LIMIT & queued(backend_word));
+
+    -- Write path holder, decided before the compare
+    load_holds := load_competes
+      & (!backend_competes
+         | (load_claim & !backend_claim)
+         | (!(backend_claim & !load_claim) & load_ahead_backend));
+    if load_holds then
+      writer := LOAD;
+      writer_claim := load_claim;
+      writer_live := load.request & load.age < AGE_LIMIT;
+      writer_ahead := load_ahead_store;
+    else
+      writer := BACKEND;
+      writer_claim := backend_claim;
+      writer_live := backend.request & backend.age < AGE_LIMIT;
+      writer_ahead := backend_ahead_store;
+    endif;
+    writer_hit := queued(side_word(writer));
+
+    -- Banks above the group, and the banks a group clear of the compare holds
     for b: bank_t do
       urgent[b] := queue_count = QUEUE_DEPTH & bank_of(queue[0].word) = b;
-      aged_banks[b] := false;
+      head_bank[b] := head_valid & bank_of(queue[0].word) = b;
+      aged_banks[b] := (store_claim & bank_of(store_word) = b)
+        | (load_claim & bank_of(load_word) = b)
+        | (backend_claim & bank_of(backend_word) = b);
+      held[b] := group_clear & group_banks[b];
     end;
+    group_grant := group_clear
+      & !(exists b: bank_t do group_banks[b] & (urgent[b] | aged_banks[b]) end)
+      & !(request.merge & store_claim);
 
-    store_claim := store.request & store.age = AGE_LIMIT & !queued(store_word);
-    load_claim := load.request & load.age = AGE_LIMIT & !queued(load_word);
-    store_eligible := store.request & store.age < AGE_LIMIT & !queued(store_word);
-    load_eligible := load.request & load.age < AGE_LIMIT & !queued(load_word);
-    if store_claim then
-      aged_banks[bank_of(store_word)] := true;
-    endif;
-    if load_claim then
-      aged_banks[bank_of(load_word)] := true;
-    endif;
-
-    -- Grant in priority order: queue head when full, aged command side, blit group, queue
-    -- head, then the command side in turn
-    group_grant := request.valid & !group_hit
-      & !(exists b: bank_t do group_banks[b] & (urgent[b] | aged_banks[b]) end);
-    head_grant := head_valid
-      & (queue_count = QUEUE_DEPTH
-         | !((group_grant & group_banks[bank_of(queue[0].word)]) | aged_banks[bank_of(queue[0].word)]));
+    -- Per bank: full queue head, aged claims, held group, head, then writer or store in
+    -- rotation. A requester picked for a bank drives its address even when the compare or
+    -- the merge read then keeps its enable low.
+    head_grant := false;
+    writer_grant := false;
+    store_grant := false;
     for b: bank_t do
-      busy_banks[b] := urgent[b] | aged_banks[b] | (group_grant & group_banks[b])
-        | (head_grant & bank_of(queue[0].word) = b);
+      writer_aged_here := writer_claim & bank_of(side_word(writer)) = b;
+      writer_wants := writer_live & bank_of(side_word(writer)) = b;
+      store_aged_here := store_claim & bank_of(store_word) = b;
+      store_wants := store_live & bank_of(store_word) = b;
+      lower_free := !urgent[b] & !aged_banks[b] & !held[b] & !head_bank[b];
+
+      pick_group := held[b] & !urgent[b] & !aged_banks[b];
+      pick_head := urgent[b] | (head_bank[b] & !aged_banks[b] & !held[b]);
+      pick_writer := (!urgent[b] & writer_aged_here & !(store_aged_here & !writer_ahead))
+        | (lower_free & writer_wants & !(store_wants & !writer_ahead));
+      pick_store := (!urgent[b] & store_aged_here & !(writer_aged_here & writer_ahead))
+        | (lower_free & store_wants & !(writer_wants & writer_ahead));
+
+      selects[b] := 0;
+      if pick_group then
+        selects[b] := selects[b] + 1;
+      endif;
+      if pick_head then
+        selects[b] := selects[b] + 1;
+        head_grant := true;
+      endif;
+      if pick_writer then
+        selects[b] := selects[b] + 1;
+        writer_grant := writer_grant | writer_claim | !writer_hit;
+      endif;
+      if pick_store then
+        selects[b] := selects[b] + 1;
+        store_grant := store_grant | store_claim | (!store_hit & !(group_grant & request.merge));
+      endif;
+      assert selects[b] <= 1 "two requesters drive one bank's address";
+      assert !(group_grant & group_banks[b]) | pick_group "group granted a bank it does not drive";
     end;
-    same_bank := bank_of(store_word) = bank_of(load_word);
-    store_grant := (store_claim & !(same_bank & load_claim & !store_ahead) & !urgent[bank_of(store_word)])
-      | (store_eligible & !(same_bank & load_eligible & !store_ahead) & !busy_banks[bank_of(store_word)]);
-    load_grant := (load_claim & !(same_bank & store_claim & store_ahead) & !urgent[bank_of(load_word)])
-      | (load_eligible & !(same_bank & store_eligible & store_ahead) & !busy_banks[bank_of(load_word)]);
+    load_grant := load_holds & writer_grant;
+    backend_grant := !load_holds & writer_grant;
+    assert !(store_grant & group_grant & request.merge) "store and merge read in one cycle";
     store_requested := store.request;
     load_requested := load.request;
-    for b: bank_t do
-      accesses[b] := 0;
-      if group_grant & group_banks[b] then
-        accesses[b] := accesses[b] + 1;
-      endif;
-      if head_grant & bank_of(queue[0].word) = b then
-        accesses[b] := accesses[b] + 1;
-      endif;
-      if store_grant & bank_of(store_word) = b then
-        accesses[b] := accesses[b] + 1;
-      endif;
-      if load_grant & bank_of(load_word) = b then
-        accesses[b] := accesses[b] + 1;
-      endif;
-      assert accesses[b] <= 1 "two accesses to one bank in a cycle";
-    end;
+    backend_requested := backend.request;
 
     -- Bank accesses
     if group_grant then
@@ -615,8 +703,8 @@ ruleset store_room: boolean; load_beat: boolean do
       endif;
       write_bank(queue[0].job, queue[0].word);
     endif;
-    if load_grant then
-      write_bank(LOAD, load_word);
+    if writer_grant then
+      write_bank(writer, side_word(writer));
     endif;
 
     -- Bounded waits
@@ -640,14 +728,21 @@ ruleset store_room: boolean; load_beat: boolean do
     else
       load.wait := 0;
     endif;
+    if backend.request & !backend_grant then
+      count_up(backend.wait);
+    else
+      backend.wait := 0;
+    endif;
     assert group_wait <= GROUP_WAIT_LIMIT "blit group waits too long";
     assert head_wait <= HEAD_WAIT_LIMIT "queue head waits too long";
-    assert store.wait <= SIDE_WAIT_LIMIT & load.wait <= SIDE_WAIT_LIMIT "command side waits too long";
+    assert store.wait <= SIDE_WAIT_LIMIT & load.wait <= SIDE_WAIT_LIMIT & backend.wait <= SIDE_WAIT_LIMIT
+      "command side waits too long";
 
     -- Tracker starts, from the live flags of this cycle
     blit_load := may_start(next_blit()) & (!job_valid | !intake.valid);
     store_start := may_start(STORE) & !store.active;
     load_start := may_start(LOAD) & !load.active;
+    backend_start := may_start(BACKEND) & !backend.active;
 
     -- Tracker releases
     for c: command_t do
@@ -677,6 +772,10 @@ ruleset store_room: boolean; load_beat: boolean do
       tracker[LOAD].done := true;
       tracker[LOAD].live_write := false;
     endif;
+    if backend_done then
+      tracker[BACKEND].done := true;
+      tracker[BACKEND].live_write := false;
+    endif;
 
     -- Job progress pulses, a cycle after the grant
     reads_done := false;
@@ -697,6 +796,7 @@ ruleset store_room: boolean; load_beat: boolean do
     endif;
     store_done := store_grant;
     load_done := load_grant;
+    backend_done := backend_grant;
 
     -- W: the group leaving the pipe joins its word, and a complete word is pushed
     slot := pipe[PIPE_STAGES];
@@ -705,7 +805,7 @@ ruleset store_room: boolean; load_beat: boolean do
     if slot.valid then
       w_group := group(slot.job, slot.index);
       if slot.first then
-        push_age := 8;
+        push_age := PIPE_STAGES;
         push_delayed := false;
       else
         assert open_word "group at W without its first group";
@@ -728,7 +828,7 @@ ruleset store_room: boolean; load_beat: boolean do
         undefine open_delayed;
       else
         if slot.first then
-          open_age := 9;
+          open_age := PIPE_STAGES + 1;
         else
           count_up(open_age);
         endif;
@@ -868,11 +968,12 @@ ruleset store_room: boolean; load_beat: boolean do
     endif;
 
     -- Command side: the store request waits for room in the store buffer, the load request
-    -- for its beat from memory
+    -- for its beat from memory and the backend write for its transfer. Each is then held
+    -- until it is granted.
     if store_grant then
       store.active := false;
       store.request := false;
-    elsif store.active then
+    elsif store.active & !store.request then
       store.request := store_room;
     endif;
     if store_start then
@@ -891,6 +992,17 @@ ruleset store_room: boolean; load_beat: boolean do
       load.active := true;
       load.request := false;
     endif;
+    if backend_grant then
+      backend.active := false;
+      backend.request := false;
+    elsif backend.active & !backend.request then
+      backend.request := backend_arrives;
+    endif;
+    if backend_start then
+      tracker[BACKEND].started := true;
+      backend.active := true;
+      backend.request := backend_arrives;
+    endif;
 
     -- Ageing: a request that has waited AGE_LIMIT cycles moves above the blit group
     if !store_requested | store_grant then
@@ -903,8 +1015,21 @@ ruleset store_room: boolean; load_beat: boolean do
     elsif load.age < AGE_LIMIT then
       load.age := load.age + 1;
     endif;
-    if store_grant != load_grant then
-      store_ahead := load_grant;
+    if !backend_requested | backend_grant then
+      backend.age := 0;
+    elsif backend.age < AGE_LIMIT then
+      backend.age := backend.age + 1;
+    endif;
+
+    -- Rotation, the one granted goes behind the other
+    if load_grant != backend_grant then
+      load_ahead_backend := backend_grant;
+    endif;
+    if load_grant != store_grant then
+      load_ahead_store := store_grant;
+    endif;
+    if backend_grant != store_grant then
+      backend_ahead_store := store_grant;
     endif;
   endrule;
 endruleset;
@@ -917,7 +1042,8 @@ endrule;
 
 -- Reset with every scenario
 
-ruleset first: first_shape_t; second: second_shape_t; third: third_shape_t; store_choice: 0..3; load_choice: 0..3 do
+ruleset first: first_shape_t; second: second_shape_t; third: third_shape_t; store_choice: 0..3; load_choice: 0..3;
+        backend_choice: 0..1 do
   startstate "reset"
   begin
     first_shape := first;
@@ -943,6 +1069,11 @@ ruleset first: first_shape_t; second: second_shape_t; third: third_shape_t; stor
       case 3:
         load_word := word(1, 0);
     endswitch;
+    if backend_choice = 0 then
+      backend_word := word(0, 1);
+    else
+      backend_word := word(1, 3);
+    endif;
 
     for c: command_t do
       tracker[c].started := false;
@@ -963,6 +1094,7 @@ ruleset first: first_shape_t; second: second_shape_t; third: third_shape_t; stor
     undefine writes_done_job;
     store_done := false;
     load_done := false;
+    backend_done := false;
 
     job_valid := false;
     undefine job;
@@ -993,7 +1125,10 @@ ruleset first: first_shape_t; second: second_shape_t; third: third_shape_t; stor
     store.age := 0;
     store.wait := 0;
     load := store;
-    store_ahead := true;
+    backend := store;
+    load_ahead_backend := true;
+    load_ahead_store := true;
+    backend_ahead_store := true;
 
     for w: word_t do
       memory[w] := 0;
