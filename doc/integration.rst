@@ -12,9 +12,10 @@ connect it and time it. Figures that no run has produced yet are marked
 Views
 -----
 
-The Makefile builds every view from the checkout and the installed tools
-([pending: target and output folder]). None of them is kept in the
-repository.
+The Makefile is to build every view from the checkout and the installed tools.
+The flow reaches a placed database today, and the stages that stream the views
+are not part of it yet, so the target is [pending]. None of the views is kept
+in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -44,9 +45,10 @@ Outline and pins
 ----------------
 
 The block is a rectangle of 1.2:1, width to height. Its core is
-[pending: width x height] um, with 2.16 um more on the west and east and
-3.24 um more on the north and south for the die. The planning estimate of the
-core is 218.1 x 181.8 um. The outline is fixed at RTL freeze.
+215.352 x 180.360 um, with 2.16 um more on the west and east and 3.24 um more
+on the north and south for the die, which is 219.672 x 186.840 um (run r04 of
+the run table). The planning estimate of the core was 218.1 x 181.8 um. The
+outline is fixed at RTL freeze.
 
 Pins are on three edges, placed by the flow's floorplan script, and the LEF is
 the reference for their positions. On the west and east edges the pins are
@@ -274,7 +276,10 @@ The outer columns are flush with the west and east core edges, and a 12 um
 channel separates each inner column from its outer column. The top macros sit
 against the top of the core and the bottom macros against its bottom. Each
 macro has a 2 um halo. The exact coordinates are set by the flow's floorplan
-script and are [pending: floorplan run].
+script. In run r04 the west outer column is at x 2.160 um, the west inner
+column at 30.888 um, the east inner column at 172.044 um and the east outer
+column at 200.772 um (die coordinates of the macros' lower left corners), with
+the bottom macros at y 3.240 um and the top macros at 99.360 um.
 
 Monitor keep-out
 ----------------
@@ -283,10 +288,9 @@ The chip's process and thermal monitor sits inside the block, at the hot spot
 that power management expects. The block leaves a 20 x 20 um hole for it,
 centered at 40% of the core width and 55% of its height, with a 2 um halo.
 Inside the 24 x 24 um of hole and halo the block places no cells and routes
-nothing on M1 to M5. For the planning outline the hole spans x 77.2 to
-97.2 um and y 90.0 to 110.0 um from the core's lower left corner, which lies
-2.16 um and 3.24 um inside the die's. The final figures are
-[pending: floorplan run]. The block's signal wires may cross the hole on M6
+nothing on M1 to M5. In run r04 the hole spans x 78.30 to 98.30 um and y 92.44 to 112.44 um of the
+die, and the blockage with its halo x 76.30 to 100.30 um and y 90.44 to
+114.44 um. The block's signal wires may cross the hole on M6
 and M7, and its power grid above M5. The monitor's signal and supply
 connections have to reach it from above the block, so the tracks that the
 block leaves free over the hole must be agreed with core integration.
@@ -324,5 +328,4 @@ Every flop of the block is a scan flop on one of 16 chains, from
 and high in shift mode, and it also enables every clock gate, so the whole
 block shifts. Shift runs at 200 MHz with 1.0 ns input and output delays. The
 SRAMs are not on the chains. The chains are stitched by location after
-placement, so their lengths are known only from the routed netlist:
-[pending: flops per chain].
+placement. In run r04 they hold 499 or 500 flops each.

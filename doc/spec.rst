@@ -461,14 +461,14 @@ Throughput
 ----------
 
 At peak the pipeline grants one group per cycle, which is ``LANES`` destination
-pixels (4 in this design). A 32 x 32 destination tile is 256 groups. From a
-job's hand-over to its first grant takes five cycles (job register, intake,
-A0a to A0c), and grant to write another 9 or 10. Independent blits hide all of
+pixels (2 in this design). A 32 x 32 destination tile is 512 groups. From a
+job's hand-over to its first grant takes six cycles (job register, intake, the
+prepared stage, A0a to A0c), and grant to write another 9 or 10. Independent blits hide all of
 this, because the next job waits in the intake register and its first group
 follows the last group of the one before in the next cycle.
 
-Seven eighths of peak allows ``256 * 8 / 7 - 256 = 36`` cycles of overhead per
-tile. The sustained workload is a stream of in-place flips of RGB565
+Seven eighths of peak allows ``512 * 8 / 7 - 512 = 73`` cycles of overhead per
+tile at two lanes (36 at four). The sustained workload is a stream of in-place flips of RGB565
 attachments at 1.5x. The testbench's run cycles through four attachments and
 loads and stores each one between its blits, so consecutive blits are
 independent. Their overhead is what the loads, stores and write queue take
@@ -487,12 +487,12 @@ from the group:
 The worst case is a stream in which every blit reads the result of the one
 before. The next blit's first grant then comes 21 cycles after the previous
 last grant: the write release at ``L + 15``, one cycle for the job register and
-five to the grant. That is 20 lost cycles a tile, 276 cycles in all, or
-``1000 * 256 / 276 = 927`` permille, which still leaves 16 cycles of the
+six to the grant. That is about 21 lost cycles a tile, 533 cycles in all, or
+``1000 * 512 / 533 = 961`` permille, which still leaves 52 cycles of the
 allowance. Both figures are estimates from the cycle counts above.
 
 The measured figure comes from the bench run ``+test=workload`` as
-``FIGURE sustained_permille N``: [pending: measured value].
+``FIGURE sustained_permille N``. At commit 5c11d9f it prints 998.
 
 Clocking
 --------
@@ -571,7 +571,8 @@ floorplan script rounds the width to four sites (0.216 um) and the height to
 the 2.16 um period at which rows (0.27 um) and M4 tracks (0.048 um) line up,
 so that the macro pins land on tracks. The die adds 2.16 um on the west and
 east and 3.24 um on the north and south. From the first synthesis run the
-cells are [pending: um2] and the core is [pending: width x height].
+cells are 6,548 um2 at two lanes (run r01), and the core is 215.35 x 180.36 um
+(run r04).
 
 Two macros stacked in a column need 168 um plus their halos, so the height must
 stay above about 172 um. Synthesis must therefore give at least about
@@ -724,7 +725,7 @@ from a run.
      - Note
    * - A1, request register to macro pin
      - about 610 ps
-     - [pending]
+     - about 790 ps placed (run r04 and after, ideal clocks)
      - 888.8 less 25 uncertainty, 100 early clock and 50 setup, derated,
        less 65
    * - G1, macro output to window register
@@ -814,8 +815,13 @@ equals the specified order, and that nothing deadlocks. ``model/pipeline.m``
 follows the blit pipeline cycle by cycle with the tracker's tables and the
 write queue compare, and checks the 13-cycle release.
 
-Findings, decisions and what the models leave out:
-[pending: results of ``make model``].
+``make model`` runs both. The message model explores 11,697,741 states in
+about 140 s and the pipeline model 622,574 states in about 54 s, and neither
+finds an error against the rules as written here. The message model found one
+fault in an earlier rule, a pixel backend write translated through the slot
+table before a waiting CONFIG applied (R18 of the design review), which the
+rule above now excludes. What each model leaves out is listed in "Ordering
+models".
 
 Departures from the architecture plan
 -------------------------------------
