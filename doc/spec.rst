@@ -378,9 +378,9 @@ Bank arbiter
 
 Each bank takes one access per cycle. The requesters are the blit group (up to
 four window reads and one merge read, granted together or not at all), the
-head of the write queue, and the load, backend and store engines. A request
-that has waited 16 cycles is aged, and an aged request that matches no queue
-entry is an aged claim.
+head of the write queue, the command side's writer (a load beat or a backend
+write) and the store engine. A request that has waited 16 cycles is aged, and
+an aged request that matches no queue entry is an aged claim.
 
 .. list-table:: Priority at each bank
    :header-rows: 1
@@ -390,21 +390,20 @@ entry is an aged claim.
    * - 1
      - Write queue head, when the queue holds four words
    * - 2
-     - Aged claim of the load, backend or store engine
+     - Aged claim of the writer or the store engine
    * - 3
      - Blit group that is clear of the compare
    * - 4
      - Write queue head
    * - 5
-     - Holder of the write path (load or backend) and store read, in rotation
+     - Writer and store read, in rotation
 
 Reads win until the queue fills, so the filter keeps running through short
 bursts of writes, and ageing keeps a load, store or backend write from
 starving behind a long blit. Every bank picks the requester whose address and
-write data it drives from the requests and from registered state alone. Only
-the enables then wait for the compare and for the group's all-or-nothing
-grant, which keeps the one-cycle grant stage short enough for the wire to the
-macros.
+write data it drives from registered state alone. Only the enables then wait
+for the compare and for the group's all-or-nothing grant, which keeps the
+one-cycle grant stage short enough for the wire to the macros.
 
 A group that is clear of the compare holds every bank it requests, even in a
 cycle in which it is refused. It is refused when a full queue's head or an
@@ -412,30 +411,33 @@ aged claim takes one of its banks, or when it carries a merge read and the
 store has an aged claim, because the merge read and the store read share one
 read data path. On the banks it holds, the head of a queue that is not full
 and the non-aged command side get nothing in that cycle, so a refused group
-leaves them idle. A group held by the compare holds nothing, so the head can write the
-word that the group is waiting for. If such a group held its banks, a head
-on one of them could only be written once the queue had filled.
+leaves them idle. A group held by the compare holds nothing, so the head can
+write the word that the group is waiting for.
 
-Load and backend writes share one write data path, and only the engine that
-holds it can be granted in a cycle. The holder is chosen before the compare.
-An engine competes for the path unless its request is aged and still matches
-a queue entry. If only one competes, it holds the path. If both compete, an
-aged claim beats a request that is not aged, and otherwise the rotation
-decides. On each bank the holder and the store are then ordered by the
-rotation, with an aged claim ahead of a request that is not aged. The one
-ahead is picked even when it then cannot go, because the compare holds it or,
-for a store that is not aged, because the group's merge read is granted. The
-bank then stays idle for the other one in that cycle. In the rotation each
-pair of engines keeps its own order, and a grant puts the granted engine
-behind the other one of every pair it belongs to.
+Load beats and backend writes share one write path, the writer. The command
+side picks the next word for it a cycle ahead of its grant, so the writer's
+request, bank, address and data all leave registers, and every bank picks its
+requester from registers alone. A load beat goes to the writer from the load
+engine's input FIFO. A backend write that no older entry reads or writes goes
+to the writer in the cycle it is translated, and otherwise waits in the
+backend's own register, so only one backend write is in flight at a time. When
+a load beat and a backend write both wait for the writer, the one not taken
+last goes first. Each engine alone still writes one word a clock.
 
-For example, take a store, a load and a backend write that all wait on bank
-5 behind a long blit. The backend write and the store age in the same cycle.
-The backend write goes first because it is ahead of the store, the load ages
-in the next cycle and also goes ahead of the store, and the store is granted
-one cycle later. A command-side request that no queue entry holds back
-therefore waits at most 18 cycles (the age and the two others), and a group
-is refused at most three cycles in a row.
+On each bank the writer and the store are ordered by a rotation, with an aged
+claim ahead of a request that is not aged. The one ahead is picked even when
+it then cannot go, because the compare holds it or, for a store that is not
+aged, because the group's merge read is granted. The bank then stays idle for
+the other one in that cycle. A grant puts the granted one behind the other.
+
+For example, take a store, a load beat and a backend write that all wait on
+bank 5 behind a long blit, with the load beat in the writer. The writer and
+the store age in the same cycle. The writer goes first because it is ahead,
+and the store follows one cycle later. The backend write enters the writer
+when the load beat is granted and ages 16 cycles after that. A store that no
+queue entry holds back therefore waits at most 18 cycles, a load beat or
+backend write at most 36 (its own wait and that of the word ahead of it in the
+writer), and a group is refused at most two cycles in a row.
 
 Write queue
 ~~~~~~~~~~~
