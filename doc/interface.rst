@@ -491,8 +491,17 @@ where requests meet on one location follow from this rule:
    * - A pixel backend write to an attachment not below ``A``, or to word 4 to 7 of an RGB565 attachment
      - The write is accepted and dropped
 
-Two commands on different locations run side by side. Loads, stores, pixel
-backend writes and blits share the banks, and no requester waits forever.
+Two commands on different locations run side by side. A command waits only
+for older commands that share one of its locations, so a LOAD into a location
+that no older command reads or writes is requested, and its beats are
+accepted, while an older STORE is held by ``st_ready`` low.
+
+Loads, stores, pixel backend writes and blits share the banks, and no
+requester waits forever. A store read waits at most 32 cycles for its bank,
+and a load beat or a pixel backend write at most 48, however the blits use the
+banks. Load beats and pixel backend writes offered together are taken in turn,
+so neither port holds a transfer back for more than 4 cycles while the other
+streams.
 
 Load and store ports
 --------------------
@@ -505,6 +514,11 @@ and word 0. Until the flush request's last beat arrives, every beat is
 accepted and dropped, and after it a beat whose tag is not that of the
 outstanding request is dropped as well. Beats of a request cut by the reset
 therefore never reach tile memory.
+
+When no other command or pixel backend write is in progress, a STORE sends a
+beat in every cycle in which ``st_ready`` is high, from its first beat to its
+last, a LOAD takes a beat in every cycle in which ``ld_valid`` is high, and the
+pixel backend port takes a write every cycle.
 
 A store cut by a reset never sends ``st_last``. The next store starts with
 ``st_first``, and the receiver discards a tile that has no ``st_last``.
@@ -526,5 +540,6 @@ Throughput
 The block writes LANES destination pixels a clock (2 in this design). A 32 x 32
 destination tile takes 512 cycles plus the pipeline fill, which overlaps with
 the previous blit when the two do not depend on each other. A blit that reads
-the result of the blit before it starts 13 cycles after that blit's last
-source read at the earliest.
+the result of the blit before it waits until that blit's writes are released,
+at most 13 cycles after its last source read, and its first read then follows
+within a few cycles.
