@@ -1,7 +1,8 @@
 Runs
 ====
 
-One row for each run that decided something. Timing is setup at the slow
+One row for each flow run that decided something. The bench's mutant and
+coverage runs are recorded in :doc:`b01_mutants`. Timing is setup at the slow
 corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the SRAM and 25 ps of
 uncertainty. Clocks are ideal up to placement. Area is the standard-cell area
 from synthesis, without the eight SRAMs (11,007 um2 by their Liberty).
@@ -61,6 +62,17 @@ from synthesis, without the eight SRAMs (11,007 um2 by their Liberty).
      - 6,537
      - +2.5
      - 0.0
+     - not timed
+     - 0 (estimate)
+     - not routed
+   * - :doc:`r05_place_one_writer`
+     - 168bb9e
+     - 2
+     - placement
+     - 52,253
+     - 6,522
+     - -1.5
+     - -0.009
      - not timed
      - 0 (estimate)
      - not routed

@@ -8,31 +8,31 @@ color attachment into another with bilinear filtering in two lanes, two
 destination pixels a clock. It is built as one flat ASAP7 hard macro at
 1.125 GHz. The design is not signed off yet.
 
-![Placed blt, run r04](runs/images/place_r04.png)
+![Placed blt, run r05](runs/images/place_r05.png)
 
-Placed database of run r04 (commit 027e04a): the eight banks in two mirrored
+Placed database of run r05 (commit 168bb9e): the eight banks in two mirrored
 double columns on the west and east edges, the monitor keep-out (dark red)
 left of centre, and the logic between the columns.
 
 ## Targets and results
 
-Figures come from commit 027e04a unless a row says otherwise. Timing up to
+Figures come from commit 168bb9e unless a row says otherwise. Timing up to
 placement uses ideal clocks.
 
 | Target | Specification | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock | 888.8 ps at SS (0.63 V, 100 C), setup 25 ps, hold 8 ps, hold also at FF | WNS +2.5 ps, TNS 0 at placement (ideal clocks) | run r04 | open: no clock tree or routing yet |
-| Scan shift | 200 MHz, 16 chains | 16 chains of 499 or 500 flops, stitched by location | run r04, `make check-floorplan` | open: shift timing and flush not run |
-| Size | about 50,000 cells, LANES 2 to 4 | 52,982 cells at LANES = 2 (77,052 at 4) | runs r01, r04 | closed: LANES = 2 |
-| Vt | SLVT at most 32% of cells | 4.0% of placed cells | `make check-vt`, run r04 | met at placement |
-| Outline | 1.2:1, 46% starting utilization | core 215.35 x 180.36 um (1.194:1), 45.8% | `make check-floorplan`, run r04 | met at floorplan, not frozen |
+| Core clock | 888.8 ps at SS (0.63 V, 100 C), setup 25 ps, hold 8 ps, hold also at FF | WNS -1.5 ps, TNS -0.009 ns at placement (ideal clocks); 137 ps of slack into the banks | run r05 | open: no clock tree or routing yet |
+| Scan shift | 200 MHz, 16 chains | 16 chains of 511 or 512 flops, stitched by location | run r05, `make check-floorplan` | open: shift timing and flush not run |
+| Size | about 50,000 cells, LANES 2 to 4 | 52,253 cells at LANES = 2 (77,052 at 4) | runs r01, r05 | closed: LANES = 2 |
+| Vt | SLVT at most 32% of cells | 3.8% of placed cells | `make check-vt`, run r05 | met at placement |
+| Outline | 1.2:1, 46% starting utilization | core 215.35 x 180.36 um (1.194:1), 45.8% | `make check-floorplan`, run r05 | met at floorplan, not frozen |
 | Keep-out | 20 x 20 um hole, 2 um halo, at 40% / 55%; no cells, no M1 to M5 | hard blockage and M1 to M5 blockages, no cell inside | `make check-floorplan` | met at placement |
 | Edges | cmd, cpl, pb west; ld, st east | pins on their edges | `make check-floorplan` | met at placement |
 | Layers | signals M1 to M7, M8 and M9 power | no signal above M7 | `make check-floorplan` | met at placement |
 | Static IR drop | 3% per rail, 3 mW per SRAM | not run | | open |
 | Sustained workload | at least 875 permille of peak | 998 permille | `signoff --only bench` | met on RTL |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 15 of 20 | `signoff --only mutants`, commit c9c0518 | met; survivors get better tests |
-| Coverage | 90% of lines and branches | not run | | open (from RTL freeze) |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | `signoff --only mutants` | met; the four survivors are in run record b01 |
+| Coverage | 90% of lines and branches | 99.82% of lines, 99.34% of branches | `signoff --only coverage` | met on RTL, not yet in CI |
 | Sign-off | SIGNOFF PASS at every level | not run on a layout | | open |
 
 ## Layout of the repository
