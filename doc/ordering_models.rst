@@ -217,23 +217,28 @@ cycle ahead of its group, as the sequencer does.
 The arbiter is modelled bank by bank as it is built. Each bank first picks the
 requester whose address it drives: the queue head when the queue is full, an
 aged claim, a group that is clear of the compare, the head, and then the
-holder of the load and backend write path or the store, in rotation. A group
-clear of the compare keeps its banks in a cycle in which it is refused, and a
-group held by the compare keeps none. The holder of the write path is chosen
-before the compare, and a pick that the compare or a granted merge read then
-holds back leaves its bank idle. A group with a merge read is refused while
-the store has an aged claim, and a store read that is not aged loses to a
-granted merge read, because the two share one read data path. The rotation
-keeps one order bit for each pair of the three command-side engines.
+writer or the store, in rotation. A group clear of the compare keeps its banks
+in a cycle in which it is refused, and a group held by the compare keeps none.
+A pick that the compare or a granted merge read then holds back leaves its
+bank idle. A group with a merge read is refused while the store has an aged
+claim, and a store read that is not aged loses to a granted merge read,
+because the two share one read data path. The rotation is one bit between the
+writer and the store.
+
+The writer is the command side's register for load beats and backend writes.
+It takes its next word in the cycle it is empty or granted, so the word
+reaches the banks one cycle later. A load beat and a backend write that both
+wait for it go in turn, with the one not taken last first. The writer ages
+as one requester and restarts its age with every word it takes.
 
 The tracker side holds the start rule of the message model, the read release
 one cycle after the last group's grant, the write release ``WRITE_WINDOW``
 (13) cycles after that, and the early release when the job's last word is
 written. A store reads from the cycle after it starts. A load waits any number
 of cycles for its beat, and the backend write any number of cycles for its
-transfer, before it requests. Every command-side request is then held until
-it is granted, as in the RTL, which is what lets the arbiter register an aged
-claim a cycle ahead.
+transfer, before it offers its word to the writer. Every command-side request
+is then held until it is granted, as in the RTL, which is what lets the
+arbiter register an aged claim a cycle ahead.
 
 Data is the writer's index in command order plus one, so every access can be
 compared with the version that command order gives it.
@@ -276,7 +281,8 @@ behaviour.
 
 The age of 4 cycles is short enough for a command-side request to age while
 a 16-group blit holds its bank. No property depends on the number itself, but
-the command-side wait bound is the age plus two.
+the store's wait bound is the age plus one and the bound of a load beat or
+backend write is twice the age plus one.
 
 .. list-table:: Properties of the pipeline model
    :header-rows: 1
@@ -303,8 +309,10 @@ the command-side wait bound is the age plus two.
        read are never granted in one cycle
      - holds
    * - Bounded wait
-     - A group waits at most 3 cycles in A1, the queue head at most 12 and a
-       command-side request at most 6 (the age plus two)
+     - A group waits at most 2 cycles in A1 and the queue head at most 12. A
+       store waits at most 5 cycles (the age plus one), and a load beat or
+       backend write at most 9 (twice the age plus one) from its request to
+       its bank write, the cycles in the writer included.
      - holds, each bound fails when lowered by one
    * - Write limit
      - A word none of whose later groups was refused and that never queued
@@ -323,16 +331,22 @@ g + 1 to g + 4, push at the end of g + 12 and write in g + 13. At four lanes
 the worst word takes 11 cycles. A register added on the side-to-center wire
 would therefore break the limit at two lanes.
 
-The wait bounds come from the three command-side engines. In the shortest
-trace the one-word second blit holds bank 1 from cycle 9 to 12 while the
-STORE of (1, 1), the LOAD of (1, 0) and the backend write of (1, 3) wait on
-it. The backend write and the store age in cycle 12 and the backend write,
-ahead of the store, takes the bank. The load ages in cycle 13 and is also
-ahead of the store, which is granted in cycle 14 after 6 cycles of waiting.
-Each of the three claims refuses the group once, which gives its 3 cycles.
-With the age of 16 the command-side bound is 18 cycles. A request that the
-compare holds back waits for its word instead, which no trace at this size
-reaches (see below).
+The wait bounds come from the writer and the store taking turns on one bank.
+Cycles are counted from reset. In the shortest store trace the 16-group second
+blit holds bank 1, the writer takes a load beat of (1, 0) in cycle 8, and the
+STORE of (1, 1) requests from cycle 9. Both age in cycle 13, the writer is
+ahead and takes the bank, and the store is granted in cycle 14 after 5 cycles
+of waiting. Two such claims in consecutive cycles refuse the group twice,
+which gives its 2 cycles. In the shortest writer trace a load beat of (0, 3) and a
+backend write of (1, 3) arrive together, the load beat goes first and is
+written in cycle 9, and the backend write then enters the writer. It ages in
+cycle 14 together with the STORE of (1, 1), which is now ahead because the
+writer was granted last, and it is written in cycle 15 after 9 cycles. With
+the age of 16 the pattern gives 17 cycles for a store and 33 for a load beat
+or backend write, within the 18 and 36 that the specification states, but the
+model does not check the 16-cycle age itself. A request that the compare holds
+back waits for its word instead, which no trace at this size reaches (see
+below).
 
 .. list-table:: Run of the pipeline model
    :header-rows: 1
@@ -342,9 +356,9 @@ reaches (see below).
      - Rules fired
      - Time
    * - ``pipeline.m``
-     - 622,574
-     - 1,030,714
-     - 54 s with 2 threads (442-bit states)
+     - 816,443
+     - 1,314,127
+     - 55 s with 2 threads (442-bit states)
 
 Holding the banks of a refused group
 ------------------------------------
@@ -372,8 +386,13 @@ than four words queued and nothing left in the pipe, which takes longer jobs
 than the model holds. The same shortened runs of the correct model hold
 every property (626,031 states at 10 cycles and 628,881 at 9) once the wait
 bounds are lifted, because a request that the compare holds back waits for
-its word. These runs are the only place where a writer that the compare
-holds back meets the write path rule.
+its word. These runs were the only place where a command-side write that the compare
+held back was exercised.
+
+The copies in this section and in the next were run on the model as it was
+before the writer register, when load and backend writes each requested a bank
+and one of them held the write path. They have not been run again on the
+present model, and their state counts belong to that earlier model.
 
 Broken rules in the pipeline model
 ----------------------------------
@@ -423,8 +442,8 @@ written first. A store is the one reader that starts early enough, one cycle
 after the release. With reads winning even over a full queue, no overflow
 appears either, because no job at this size makes a word a cycle for long
 enough to fill the queue behind a blocked head. These checks need longer jobs
-than the model holds, and the rules for a write path holder that the compare
-holds back are only exercised by the shortened runs above.
+than the model holds, and a writer that the compare holds back is only
+exercised by the shortened runs above.
 
 What the pipeline model leaves out
 ----------------------------------
@@ -439,6 +458,12 @@ What the pipeline model leaves out
 * Multi-word stores, loads and backend writes, and the store's ``st`` port. A
   store's read release comes the cycle after its read, the earliest possible.
   The backend write's tag and translation are in the message model, and here
-  it is simply the last command.
+  it is simply the last command. With one word from each source the writer
+  alternates at most once, so its turn between a stream of load beats and a
+  waiting backend write is not checked here.
+* The backend's held register. The model offers the backend word to the
+  writer only once the tracker lets it start. In the RTL a fresh translation
+  that is dropped or meets an older entry still steers the writer for one
+  cycle, which costs a waiting load beat that cycle and is not modelled.
 * The 16-cycle age and jobs of hundreds of groups, which would run far past
   five minutes.

@@ -14,9 +14,10 @@ const
   WRITE_WINDOW: 13;
   WRITE_LIMIT: 13;
   AGE_LIMIT: 4;
-  GROUP_WAIT_LIMIT: 3;
+  GROUP_WAIT_LIMIT: 2;
   HEAD_WAIT_LIMIT: 12;
-  SIDE_WAIT_LIMIT: AGE_LIMIT + 2;
+  STORE_WAIT_LIMIT: AGE_LIMIT + 1;
+  WRITER_WAIT_LIMIT: 2 * AGE_LIMIT + 1;
   COUNT_MAX: 31;
 
   -- Commands in command order
@@ -105,11 +106,24 @@ type
     delayed: boolean;
   end;
 
-  side_engine: record
+  store_engine: record
     active: boolean;
     request: boolean;
     age: age_t;
     wait: count_t;
+  end;
+
+  -- A load or backend word waits for the writer in its request and is then carried by it
+  writer_source: record
+    active: boolean;
+    request: boolean;
+    wait: count_t;
+  end;
+
+  bank_writer: record
+    valid: boolean;
+    source: command_t;
+    age: age_t;
   end;
 
 var
@@ -149,14 +163,14 @@ var
   queue_count: 0..QUEUE_DEPTH;
   queue: array[0..QUEUE_DEPTH - 1] of queue_entry;
 
-  -- Command side, with the rotation as one bit for each pair (true when the first named is
-  -- ahead)
-  store: side_engine;
-  load: side_engine;
-  backend: side_engine;
-  load_ahead_backend: boolean;
-  load_ahead_store: boolean;
-  backend_ahead_store: boolean;
+  -- Command side: the store, the writer's two sources and the writer, with the writer
+  -- ahead of the store in the rotation and the load first for the writer
+  store: store_engine;
+  load: writer_source;
+  backend: writer_source;
+  writer: bank_writer;
+  writer_ahead: boolean;
+  load_first: boolean;
 
   -- Tile memory and waits
   memory: array[word_t] of version_t;
@@ -491,6 +505,11 @@ begin
     & (forall k: 1..PIPE_STAGES do !pipe[k].valid end) & queue_count = 0;
 end;
 
+function writes(c: command_t): boolean;
+begin
+  return writer.valid & writer.source = c;
+end;
+
 function finished(): boolean;
 begin
   return forall c: command_t do tracker[c].done end;
@@ -513,9 +532,9 @@ begin
   if c = STORE then
     return (store.active & !store.request) | (!store.active & may_start(STORE));
   elsif c = LOAD then
-    return load.active & !load.request;
+    return load.active & !load.request & !writes(LOAD);
   endif;
-  return (backend.active & !backend.request) | (!backend.active & may_start(BACKEND));
+  return (backend.active & !backend.request & !writes(BACKEND)) | (!backend.active & may_start(BACKEND));
 end;
 
 -- One clock cycle
@@ -539,8 +558,10 @@ ruleset store_room: boolean; load_beat: boolean; backend_arrives: boolean do
     head_bank: banks_t;
     selects: array[bank_t] of 0..4;
     store_requested: boolean;
-    load_requested: boolean;
-    backend_requested: boolean;
+    writer_requested: boolean;
+    writer_free: boolean;
+    take_load: boolean;
+    take_backend: boolean;
     group_hit: boolean;
     group_clear: boolean;
     group_grant: boolean;
@@ -548,16 +569,10 @@ ruleset store_room: boolean; load_beat: boolean; backend_arrives: boolean do
     store_hit: boolean;
     store_claim: boolean;
     store_live: boolean;
-    load_claim: boolean;
-    backend_claim: boolean;
-    load_competes: boolean;
-    backend_competes: boolean;
-    load_holds: boolean;
-    writer: command_t;
+    writer_word: word_t;
     writer_claim: boolean;
     writer_live: boolean;
     writer_hit: boolean;
-    writer_ahead: boolean;
     writer_aged_here: boolean;
     writer_wants: boolean;
     store_aged_here: boolean;
@@ -604,36 +619,22 @@ ruleset store_room: boolean; load_beat: boolean; backend_arrives: boolean do
     store_hit := queued(store_word);
     store_claim := store.request & store.age = AGE_LIMIT & !store_hit;
     store_live := store.request & store.age < AGE_LIMIT;
-    load_claim := load.request & load.age = AGE_LIMIT & !queued(load_word);
-    backend_claim := backend.request & backend.age = AGE_LIMIT & !queued(backend_word);
-    load_competes := load.request & !(load.age = AGE_LIMIT & queued(load_word));
-    backend_competes := backend.request & !(backend.age = AGE_LIMIT & queued(backend_word));
-
-    -- Write path holder, decided before the compare
-    load_holds := load_competes
-      & (!backend_competes
-         | (load_claim & !backend_claim)
-         | (!(backend_claim & !load_claim) & load_ahead_backend));
-    if load_holds then
-      writer := LOAD;
-      writer_claim := load_claim;
-      writer_live := load.request & load.age < AGE_LIMIT;
-      writer_ahead := load_ahead_store;
+    if writer.valid then
+      writer_word := side_word(writer.source);
+      writer_hit := queued(writer_word);
     else
-      writer := BACKEND;
-      writer_claim := backend_claim;
-      writer_live := backend.request & backend.age < AGE_LIMIT;
-      writer_ahead := backend_ahead_store;
+      undefine writer_word;
+      writer_hit := false;
     endif;
-    writer_hit := queued(side_word(writer));
+    writer_claim := writer.valid & writer.age = AGE_LIMIT & !writer_hit;
+    writer_live := writer.valid & writer.age < AGE_LIMIT;
 
     -- Banks above the group, and the banks a group clear of the compare holds
     for b: bank_t do
       urgent[b] := queue_count = QUEUE_DEPTH & bank_of(queue[0].word) = b;
       head_bank[b] := head_valid & bank_of(queue[0].word) = b;
       aged_banks[b] := (store_claim & bank_of(store_word) = b)
-        | (load_claim & bank_of(load_word) = b)
-        | (backend_claim & bank_of(backend_word) = b);
+        | (writer_claim & bank_of(writer_word) = b);
       held[b] := group_clear & group_banks[b];
     end;
     group_grant := group_clear
@@ -647,8 +648,8 @@ ruleset store_room: boolean; load_beat: boolean; backend_arrives: boolean do
     writer_grant := false;
     store_grant := false;
     for b: bank_t do
-      writer_aged_here := writer_claim & bank_of(side_word(writer)) = b;
-      writer_wants := writer_live & bank_of(side_word(writer)) = b;
+      writer_aged_here := writer_claim & bank_of(writer_word) = b;
+      writer_wants := writer_live & bank_of(writer_word) = b;
       store_aged_here := store_claim & bank_of(store_word) = b;
       store_wants := store_live & bank_of(store_word) = b;
       lower_free := !urgent[b] & !aged_banks[b] & !held[b] & !head_bank[b];
@@ -679,12 +680,11 @@ ruleset store_room: boolean; load_beat: boolean; backend_arrives: boolean do
       assert selects[b] <= 1 "two requesters drive one bank's address";
       assert !(group_grant & group_banks[b]) | pick_group "group granted a bank it does not drive";
     end;
-    load_grant := load_holds & writer_grant;
-    backend_grant := !load_holds & writer_grant;
+    load_grant := writer_grant & writer.source = LOAD;
+    backend_grant := writer_grant & writer.source = BACKEND;
     assert !(store_grant & group_grant & request.merge) "store and merge read in one cycle";
     store_requested := store.request;
-    load_requested := load.request;
-    backend_requested := backend.request;
+    writer_requested := writer.valid;
 
     -- Bank accesses
     if group_grant then
@@ -704,7 +704,7 @@ ruleset store_room: boolean; load_beat: boolean; backend_arrives: boolean do
       write_bank(queue[0].job, queue[0].word);
     endif;
     if writer_grant then
-      write_bank(writer, side_word(writer));
+      write_bank(writer.source, writer_word);
     endif;
 
     -- Bounded waits
@@ -723,20 +723,20 @@ ruleset store_room: boolean; load_beat: boolean; backend_arrives: boolean do
     else
       store.wait := 0;
     endif;
-    if load.request & !load_grant then
+    if (load.request | writes(LOAD)) & !load_grant then
       count_up(load.wait);
     else
       load.wait := 0;
     endif;
-    if backend.request & !backend_grant then
+    if (backend.request | writes(BACKEND)) & !backend_grant then
       count_up(backend.wait);
     else
       backend.wait := 0;
     endif;
     assert group_wait <= GROUP_WAIT_LIMIT "blit group waits too long";
     assert head_wait <= HEAD_WAIT_LIMIT "queue head waits too long";
-    assert store.wait <= SIDE_WAIT_LIMIT & load.wait <= SIDE_WAIT_LIMIT & backend.wait <= SIDE_WAIT_LIMIT
-      "command side waits too long";
+    assert store.wait <= STORE_WAIT_LIMIT "store waits too long";
+    assert load.wait <= WRITER_WAIT_LIMIT & backend.wait <= WRITER_WAIT_LIMIT "load or backend word waits too long";
 
     -- Tracker starts, from the live flags of this cycle
     blit_load := may_start(next_blit()) & (!job_valid | !intake.valid);
@@ -967,9 +967,9 @@ ruleset store_room: boolean; load_beat: boolean; backend_arrives: boolean do
       undefine job;
     endif;
 
-    -- Command side: the store request waits for room in the store buffer, the load request
-    -- for its beat from memory and the backend write for its transfer. Each is then held
-    -- until it is granted.
+    -- Command side: the store request waits for room in the store buffer, the load for its
+    -- beat from memory and the backend write for its transfer. Each is then held until it is
+    -- granted or taken by the writer.
     if store_grant then
       store.active := false;
       store.request := false;
@@ -981,10 +981,17 @@ ruleset store_room: boolean; load_beat: boolean; backend_arrives: boolean do
       store.active := true;
       store.request := store_room;
     endif;
+
+    -- Writer, loaded a cycle ahead of its grant
+    writer_free := !writer.valid | writer_grant;
+    take_load := writer_free & load.request & (!backend.request | load_first);
+    take_backend := writer_free & backend.request & !take_load;
+
     if load_grant then
       load.active := false;
+    elsif take_load then
       load.request := false;
-    elsif load.active & !load.request then
+    elsif load.active & !load.request & !writes(LOAD) then
       load.request := load_beat;
     endif;
     if load_start then
@@ -994,8 +1001,9 @@ ruleset store_room: boolean; load_beat: boolean; backend_arrives: boolean do
     endif;
     if backend_grant then
       backend.active := false;
+    elsif take_backend then
       backend.request := false;
-    elsif backend.active & !backend.request then
+    elsif backend.active & !backend.request & !writes(BACKEND) then
       backend.request := backend_arrives;
     endif;
     if backend_start then
@@ -1004,32 +1012,35 @@ ruleset store_room: boolean; load_beat: boolean; backend_arrives: boolean do
       backend.request := backend_arrives;
     endif;
 
-    -- Ageing: a request that has waited AGE_LIMIT cycles moves above the blit group
+    if !writer_requested | writer_grant then
+      writer.age := 0;
+    elsif writer.age < AGE_LIMIT then
+      writer.age := writer.age + 1;
+    endif;
+    if take_load then
+      writer.valid := true;
+      writer.source := LOAD;
+      load_first := false;
+    elsif take_backend then
+      writer.valid := true;
+      writer.source := BACKEND;
+      load_first := true;
+    elsif writer_grant then
+      writer.valid := false;
+      undefine writer.source;
+    endif;
+
+    -- Ageing of the store: a request that has waited AGE_LIMIT cycles moves above the blit
+    -- group
     if !store_requested | store_grant then
       store.age := 0;
     elsif store.age < AGE_LIMIT then
       store.age := store.age + 1;
     endif;
-    if !load_requested | load_grant then
-      load.age := 0;
-    elsif load.age < AGE_LIMIT then
-      load.age := load.age + 1;
-    endif;
-    if !backend_requested | backend_grant then
-      backend.age := 0;
-    elsif backend.age < AGE_LIMIT then
-      backend.age := backend.age + 1;
-    endif;
 
     -- Rotation, the one granted goes behind the other
-    if load_grant != backend_grant then
-      load_ahead_backend := backend_grant;
-    endif;
-    if load_grant != store_grant then
-      load_ahead_store := store_grant;
-    endif;
-    if backend_grant != store_grant then
-      backend_ahead_store := store_grant;
+    if writer_grant != store_grant then
+      writer_ahead := store_grant;
     endif;
   endrule;
 endruleset;
@@ -1124,11 +1135,15 @@ ruleset first: first_shape_t; second: second_shape_t; third: third_shape_t; stor
     store.request := false;
     store.age := 0;
     store.wait := 0;
-    load := store;
-    backend := store;
-    load_ahead_backend := true;
-    load_ahead_store := true;
-    backend_ahead_store := true;
+    load.active := false;
+    load.request := false;
+    load.wait := 0;
+    backend := load;
+    writer.valid := false;
+    undefine writer.source;
+    writer.age := 0;
+    writer_ahead := true;
+    load_first := true;
 
     for w: word_t do
       memory[w] := 0;
