@@ -71,8 +71,15 @@ The test command is `bash .ci/run`.
 
 ## Open
 
-The clock tree, routing, GDS and a whole sign-off run have not been made yet,
-so timing with a real clock tree, hold, IR drop, DRC and LVS are open, and so
-are the scan shift simulation, the four-state reset simulation, coverage and
-the hand-off views. The design is one level, so flat timing across a hierarchy
-does not apply. The outline is not frozen until RTL freeze.
+Closed: the specification, interface and review table, the ordering models,
+the reference model, the RTL at full size, the testbench with the workload
+figure, mutants in CI, the constraints, and the flow through a scan-stitched
+placement on the designed floorplan with setup within 5% of the period.
+
+Open: the clock tree, routing, GDS and a whole sign-off run have not been
+made on the current RTL, so timing with a real clock tree, hold, IR drop, DRC
+and LVS are open, and so are the scan shift simulation, the four-state reset
+simulation, coverage in CI, `make signoff` and the hand-off views. Back-end
+stage scripts exist but have only been tried on an older placed database. The
+design is one level, so flat timing across a hierarchy does not apply. The
+outline is not frozen until RTL freeze, which has not been declared.
