@@ -162,16 +162,22 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L}
 
-# Bank clock branch: one buffer beside each bank's clock pin, fed from the
-# register tree at the point that makes the bank clock early by this much at
-# FF. The bank's 50 ps input hold applies at every corner.
+# Bank clock branches. Each bank's clock pin must be at least 45 ps ahead of
+# the register mean at FF, because the bank's typical view applies its 50 ps
+# input hold at every corner. The branches aim 13 ps beyond that, since the
+# tree's mean moves by a few ps once all eight branches load it. The bottom
+# banks lie about 290 um from the clock port, so their branches need
+# repeaters, spaced for the root buffer driving M5.
 set sram_branch_buffer BUFx4_ASAP7_75t_L
-set sram_clock_target 55.0
+set sram_branch_spacing 90.0
+set sram_clock_target 58.0
 set sram_clock_minimum 45.0
 
-# Timing repair after the tree, in ps
+# Timing repair after the tree, in ps. Setup repair works on the worst
+# endpoint and stops, since most failing endpoints share their logic.
 set hold_margin 5.0
 set setup_margin 0.0
+set setup_repair_tns 0
 
 # Global route: ASAP7's M2 and M3 carry the cell pins and rails, so they are
 # derated harder than the layers above

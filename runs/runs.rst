@@ -76,3 +76,14 @@ from synthesis, without the eight SRAMs (11,007 um2 by their Liberty).
      - not timed
      - 0 (estimate)
      - not routed
+   * - :doc:`r06_backend_trial`
+     - 8eafec6 (database of r03)
+     - 2
+     - global route
+     - 52,886
+     - 6,552
+     - -217.3 (global route)
+     - -251.1
+     - -10.1 ps at FF
+     - 0
+     - not reached

@@ -1,0 +1,24 @@
+source flow/config.tcl
+set_thread_count $backend_threads
+
+read_cell_lefs
+read_db $build_dir/5_2_route.odb
+
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# Every supply pin on its net, fillers and tree buffers included
+set unconnected 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unconnected
+    }
+  }
+}
+if {$unconnected} {
+  utl::error FLW 50 "$unconnected supply pins are unconnected"
+}
+
+write_db $build_dir/5_3_fill.odb
