@@ -122,10 +122,13 @@ define backend_stage
 	if [ $$status -ne 0 ]; then tail -20 $(FLOW_DIR)/$(2).log; exit $$status; fi
 endef
 
-$(FLOW_DIR)/4_1_cts.odb: $(FLOW_DIR)/3_place.odb flow/cts.tcl $(FLOW_SETTINGS)
+$(FLOW_DIR)/4_1_tree.odb: $(FLOW_DIR)/3_place.odb flow/cts.tcl $(FLOW_SETTINGS)
 	$(call backend_stage,flow/cts.tcl,cts)
 
-$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_1_cts.odb flow/cts_repair.tcl $(CONSTRAINTS)
+$(FLOW_DIR)/4_2_sram_clock.odb: $(FLOW_DIR)/4_1_tree.odb flow/sram_clock.tcl
+	$(call backend_stage,flow/sram_clock.tcl,sram_clock)
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_2_sram_clock.odb flow/cts_repair.tcl $(CONSTRAINTS)
 	$(call backend_stage,flow/cts_repair.tcl,cts_repair)
 
 $(FLOW_DIR)/reports/clock_cts.rpt: $(FLOW_DIR)/4_cts.odb scripts/clock_report.tcl
@@ -181,6 +184,29 @@ mutants:
 early: $(FLOW_DIR)/3_place.odb
 	signoff run signoff/blt.toml --early $(FLOW_DIR)/3_place.odb -j 8
 
+# The whole sign-off, outside CI: the design rebuilt from its sources to GDS
+# and the hand-off views, the sign-off command, then the project's own checks
+# on the final database. Every step runs even after a failure, and the target
+# fails if any step did.
+SIGNOFF_OUT ?= build/signoff/blt
+FINAL_CHECKS = scan-flush scan-flush-bad reset-x reset-x-bad final-floorplan final-vt \
+  $(FLOW_DIR)/reports/clock_final.rpt
+
+.PHONY: signoff final-floorplan final-vt
+signoff: final handoff
+	@status=0; \
+	signoff run signoff/blt.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	for check in $(FINAL_CHECKS); do \
+	  $(MAKE) -s $$check || { echo "make signoff: $$check FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+final-floorplan: $(FLOW_DIR)/6_final.odb
+	CHECK_DB=$< $(OPENROAD) scripts/check_floorplan.tcl -log $(FLOW_DIR)/check_floorplan_final.log
+
+final-vt: $(FLOW_DIR)/6_final.odb
+	CHECK_DB=$< $(OPENROAD) scripts/vt_share.tcl
+
 # Ordering models, outside CI (Debian package rumur)
 MODEL_DIR := build/model
 MODELS := ordering pipeline
@@ -208,3 +234,101 @@ check-vt-bad: $(FLOW_DIR)/3_place.odb
 	@if SLVT_LIMIT=0 $(OPENROAD) scripts/vt_share.tcl; then \
 	  echo "vt_share accepted a 0% limit"; exit 1; fi
 	@echo "vt_share rejected a 0% limit, as it must"
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+#
+# The abstract, the SDC and one timing model a corner are written from the
+# final database and its extracted parasitics, and gathered with the GDS,
+# netlist and SPEF in one folder for core integration.
+# ---------------------------------------------------------------------------
+
+HANDOFF_DIR = $(FLOW_DIR)/handoff
+HANDOFF_INPUTS = flow/handoff.tcl constraints/blt.sdc constraints/blt_scan.sdc constraints/blt_func.sdc $(FLOW_SETTINGS)
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,blt.gds blt.lef blt_ss.lib blt_ff.lib blt.v blt_ss.spef blt_ff.spef blt.sdc)
+
+$(HANDOFF_DIR)/blt.lef: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.slow.spef $(FLOW_DIR)/6_final.fast.spef $(HANDOFF_INPUTS)
+	$(call backend_stage,flow/handoff.tcl,handoff)
+
+$(HANDOFF_DIR)/blt.sdc: $(HANDOFF_DIR)/blt.lef
+
+$(HANDOFF_DIR)/blt_ss.lib: $(FLOW_DIR)/6_final.slow.spef $(HANDOFF_INPUTS)
+	$(call backend_stage,flow/handoff.tcl,handoff_slow,CORNER=slow)
+
+$(HANDOFF_DIR)/blt_ff.lib: $(FLOW_DIR)/6_final.fast.spef $(HANDOFF_INPUTS)
+	$(call backend_stage,flow/handoff.tcl,handoff_fast,CORNER=fast)
+
+# Layout, netlist and parasitics are hard links to the flow's own files
+$(HANDOFF_DIR)/blt.gds: $(FLOW_DIR)/6_final.gds
+$(HANDOFF_DIR)/blt.v: $(FLOW_DIR)/6_final.v
+$(HANDOFF_DIR)/blt_ss.spef: $(FLOW_DIR)/6_final.slow.spef
+$(HANDOFF_DIR)/blt_ff.spef: $(FLOW_DIR)/6_final.fast.spef
+$(HANDOFF_DIR)/blt.gds $(HANDOFF_DIR)/blt.v $(HANDOFF_DIR)/blt_ss.spef $(HANDOFF_DIR)/blt_ff.spef:
+	@mkdir -p $(HANDOFF_DIR)
+	ln -f $< $@
+
+.PHONY: handoff handoff-check handoff-check-bad
+handoff: $(HANDOFF_VIEWS)
+
+# Ports, directions, outline, keep-out and supply pins of the views
+handoff-check: handoff
+	HANDOFF_DIR=$(HANDOFF_DIR) $(OPENROAD) scripts/check_handoff.tcl -log $(FLOW_DIR)/handoff_check.log
+
+# The same check must reject an SS model from which cmd_valid is deleted
+handoff-check-bad: handoff
+	@mkdir -p $(FLOW_DIR)/handoff_bad
+	@ln -f $(HANDOFF_DIR)/blt.lef $(HANDOFF_DIR)/blt_ff.lib $(FLOW_DIR)/handoff_bad/
+	@awk '$$0 == "    pin(\"cmd_valid\") {" {skip = 1} !skip {print} skip && $$0 == "    }" {skip = 0}' \
+	  $(HANDOFF_DIR)/blt_ss.lib > $(FLOW_DIR)/handoff_bad/blt_ss.lib
+	@if HANDOFF_DIR=$(FLOW_DIR)/handoff_bad $(OPENROAD) scripts/check_handoff.tcl \
+	    -log $(FLOW_DIR)/handoff_check_bad.log > /dev/null; then \
+	  echo "check_handoff accepted an SS model without cmd_valid"; exit 1; \
+	fi
+	@grep "^FAIL blt_ss_ports: .* cmd_valid" $(FLOW_DIR)/handoff_check_bad.log
+	@echo "check_handoff rejected the missing pin, as it must"
+
+# Gate-level checks: scan flush and four-state reset
+#
+# Both simulate a netlist with the kit's cell models in Icarus, outside CI.
+# The bad-input targets pass only when the check rejects an edited copy of
+# the netlist.
+
+NETLIST ?= $(FLOW_DIR)/6_final.v
+SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.csv
+GATE_DIR ?= $(FLOW_DIR)/gate
+GATE_STEP_LIMIT ?= 900
+GATE_TIMEOUT ?= 30m
+
+.PHONY: scan-flush scan-flush-bad reset-x reset-x-bad
+
+scan-flush: $(NETLIST)
+	timeout $(GATE_TIMEOUT) tclsh scripts/scan_flush.tcl -netlist $(NETLIST) -chains $(SCAN_CHAINS) \
+	  -out $(GATE_DIR)/scan_flush -limit $(GATE_STEP_LIMIT)
+
+reset-x: $(NETLIST)
+	timeout $(GATE_TIMEOUT) tclsh scripts/reset_x.tcl -netlist $(NETLIST) -out $(GATE_DIR)/reset_x \
+	  -limit $(GATE_STEP_LIMIT)
+
+# Two chains crossed, and the first shift edge 2 cycles after scan_en rises
+scan-flush-bad: $(NETLIST)
+	@mkdir -p $(GATE_DIR)/scan_flush_bad
+	@if timeout $(GATE_TIMEOUT) tclsh scripts/scan_flush.tcl -netlist $(NETLIST) -chains $(SCAN_CHAINS) \
+	    -out $(GATE_DIR)/scan_flush_bad -limit $(GATE_STEP_LIMIT) -swap 3:300,9:250 -setup 2 \
+	    > $(GATE_DIR)/scan_flush_bad.log 2>&1; then \
+	  echo "scan_flush accepted crossed chains and a short scan_en setup"; exit 1; \
+	fi
+	@grep "^FAIL chain 3:" $(GATE_DIR)/scan_flush_bad/scan_flush_tb.log
+	@grep "^FAIL chain 9:" $(GATE_DIR)/scan_flush_bad/scan_flush_tb.log
+	@test $$(grep -c "^PASS chain" $(GATE_DIR)/scan_flush_bad/scan_flush_tb.log) -eq 14
+	@grep -m 1 "active clk edge .* after scan_en changed" $(GATE_DIR)/scan_flush_bad/scan_flush_tb.log
+	@echo "scan_flush rejected the crossed chains and the short setup, as it must"
+
+# The register behind cpl_valid holds its own unknown value
+reset-x-bad: $(NETLIST)
+	@mkdir -p $(GATE_DIR)/reset_x_bad
+	@if timeout $(GATE_TIMEOUT) tclsh scripts/reset_x.tcl -netlist $(NETLIST) -out $(GATE_DIR)/reset_x_bad \
+	    -limit $(GATE_STEP_LIMIT) -stuck cpl_valid > $(GATE_DIR)/reset_x_bad.log 2>&1; then \
+	  echo "reset_x accepted an unknown cpl_valid"; exit 1; \
+	fi
+	@grep "^FAIL cpl_valid: unknown" $(GATE_DIR)/reset_x_bad/reset_x_tb.log
+	@echo "reset_x rejected the unknown cpl_valid, as it must"

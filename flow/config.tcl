@@ -117,8 +117,10 @@ proc report_to {file body} {
 # Back end, clock tree to final views
 # ---------------------------------------------------------------------------
 
-# OpenROAD threads from the clock tree on
+# OpenROAD threads from the clock tree on, and for detailed routing, which
+# takes most of the back end's time
 set backend_threads 4
+set route_threads 8
 
 # Timing corners: SS for setup, FF for hold, the bank's typical view in both
 set corners {slow fast}
@@ -156,6 +158,11 @@ proc read_single_corner_views {corner} {
   read_liberty $sram_lib
 }
 
+# Clock gates: each copy of a gate clocks at most this many registers, close
+# enough together that the gate drives them without a buffer
+set clock_gate_cell ICGx2_ASAP7_75t_L
+set clock_gate_sinks 16
+
 # Clock tree. The platform estimates clock wires at 51 ohm/um, while the tree
 # is routed on M4 to M7, so the estimate uses M5 (19 ohm/um).
 set clock_wire_layer M5
@@ -164,13 +171,14 @@ set clock_buffers {BUFx12_ASAP7_75t_L}
 
 # Bank clock branches. Each bank's clock pin must be at least 45 ps ahead of
 # the register mean at FF, because the bank's typical view applies its 50 ps
-# input hold at every corner. The branches aim 13 ps beyond that, since the
-# tree's mean moves by a few ps once all eight branches load it. The bottom
-# banks lie about 290 um from the clock port, so their branches need
-# repeaters, spaced for the root buffer driving M5.
+# input hold at every corner. The branches aim 8 ps beyond that, since the
+# tree's mean moves by a few ps once repair and legalization are done. The far
+# banks lie about 250 um from the clock port, so their branches need
+# repeaters, spaced for the root buffer driving M5, and the register tree gets
+# a common delay at its root until even those branches come early enough.
 set sram_branch_buffer BUFx4_ASAP7_75t_L
 set sram_branch_spacing 90.0
-set sram_clock_target 58.0
+set sram_clock_target 53.0
 set sram_clock_minimum 45.0
 
 # Timing repair after the tree, in ps. Setup repair works on the worst

@@ -11,7 +11,6 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set root_net [[$block findBTerm clk] getNet]
 
 # Banks off the clock net while the register tree is built. The tree builder
@@ -29,6 +28,80 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Clock gates split by location
+#
+# Synthesis gives each enable one gate, which can clock up to 190 registers
+# across a unit. The tree builder then hangs a buffered subtree below each
+# gate and balances the gates' clock pins against the ungated registers, so
+# the gates are clocked about 145 ps ahead of the register mean at SS and
+# every enable path loses that much. Each gate is cloned once for every
+# clock_gate_sinks registers, split by halving the group across its longer
+# side, and each copy placed at its group's centre drives it directly.
+proc split_by_location {iterms size} {
+  if {[llength $iterms] <= $size} {
+    return [list $iterms]
+  }
+  set xs [lmap iterm $iterms {lindex [iterm_center $iterm] 0}]
+  set ys [lmap iterm $iterms {lindex [iterm_center $iterm] 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index 1 [lmap iterm $iterms {list $iterm [lindex [iterm_center $iterm] $axis]}]]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 0}]
+  set high [lmap entry [lrange $sorted $half end] {lindex $entry 0}]
+  return [concat [split_by_location $low $size] [split_by_location $high $size]]
+}
+
+proc iterm_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set clones 0
+foreach gate $gates {
+  $gate swapMaster $gate_master
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks [lmap iterm [$gated_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set groups [split_by_location $sinks $clock_gate_sinks]
+  set base [string map {. _ \\ {} \[ {} \] {}} [$gate getName]]
+  set index -1
+  foreach group $groups {
+    incr index
+    set centers [lmap iterm $group {iterm_center $iterm}]
+    set x [expr {round([tcl::mathop::+ {*}[lmap center $centers {lindex $center 0}]] / [llength $group])}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap center $centers {lindex $center 1}]] / [llength $group])}]
+    if {$index == 0} {
+      $gate setLocation $x $y
+      continue
+    }
+    set clone [odb::dbInst_create $block $gate_master ${base}_split$index]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block ${base}_split${index}_clk]
+    [$clone findITerm GCLK] connect $net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    incr clones
+  }
+}
+puts "Clock gates: [llength $gates] split into [expr {[llength $gates] + $clones}]"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # Register tree, clock gates included
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
@@ -36,38 +109,8 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Bank clock branches
-#
-# Each bank is clocked through a buffer beside a net of the ungated tree (the
-# clock port's net included), so that the tree sees one small load, then
-# repeaters, then a buffer beside the bank's clock pin. The tap is chosen by
-# trial, keeping the one whose measured arrival is closest to
-# sram_clock_target ps ahead of the register mean at FF.
-proc ungated_tree_nets {root} {
-  set found {}
-  set queue [list $root]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend found $output
-          lappend queue [$output getNet]
-        }
-      }
-    }
-  }
-  return $found
-}
-
 # Rising arrival at a pin in ps, or empty. An incremental update of the
-# arrivals is enough, while a slack query would also redo the required times
-# and take several times as long for each trial.
+# arrivals is enough, while a slack query would also redo the required times.
 proc clock_arrival {pin_name corner} {
   sta::find_timing_cmd 0
   set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
@@ -78,236 +121,106 @@ proc clock_arrival {pin_name corner} {
   return [expr {1e12 * [dict get $times clk $corner]}]
 }
 
-proc pin_name {iterm} {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-proc iterm_center {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc distance {from to} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  return [expr {(abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])) / double($dbu)}]
-}
-
-# Branch delay at FF in ps over the given length in um: two buffers, and a
-# repeater every sram_branch_spacing um
-proc branch_estimate {length} {
-  set stages [expr {int($length / $::sram_branch_spacing) + 1}]
-  set span [expr {$length / $stages}]
-  return [expr {10.0 + $stages * (10.0 + 0.0016 * $span * $span)}]
-}
-
-# The nearest point outside every bank, its halo and the keep-out, so that
-# legalization moves the branch cells no further than a few sites
-proc clear_of_obstacles {x y} {
-  set block [ord::get_db_block]
-  set margin [expr {round(3.0 * [$block getDbUnitsPerMicron])}]
-  set boxes {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend boxes [$inst getBBox]
-    }
-  }
-  foreach blockage [$block getBlockages] {
-    lappend boxes [$blockage getBBox]
-  }
-  foreach box $boxes {
-    set x0 [expr {[$box xMin] - $margin}]
-    set y0 [expr {[$box yMin] - $margin}]
-    set x1 [expr {[$box xMax] + $margin}]
-    set y1 [expr {[$box yMax] + $margin}]
-    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
+# Register clock pins reached from a net through buffers alone
+proc buffered_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
       continue
     }
-    set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
-      [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
-    lassign [lindex [lsort -integer -index 0 $moves] 0] - x y
-  }
-  set core [$block getCoreArea]
-  set x [expr {max([$core xMin], min($x, [$core xMax] - $margin))}]
-  set y [expr {max([$core yMin], min($y, [$core yMax] - $margin))}]
-  return [list $x $y]
-}
-
-# Repeaters between the tap buffer and the pin buffer, evenly spaced on the
-# straight line between them
-proc build_repeaters {name master from to} {
-  set block [ord::get_db_block]
-  set length [distance $from $to]
-  set count [expr {int($length / $::sram_branch_spacing)}]
-  set branch [$block findNet ${name}_branch]
-  set repeaters {}
-  for {set index 1} {$index <= $count} {incr index} {
-    set fraction [expr {double($index) / ($count + 1)}]
-    set x [expr {round([lindex $from 0] + $fraction * ([lindex $to 0] - [lindex $from 0]))}]
-    set y [expr {round([lindex $from 1] + $fraction * ([lindex $to 1] - [lindex $from 1]))}]
-    set repeater [odb::dbInst_create $block $master ${name}_repeater$index]
-    $repeater setLocation {*}[clear_of_obstacles $x $y]
-    $repeater setPlacementStatus PLACED
-    set net [odb::dbNet_create $block ${name}_branch$index]
-    $net setSigType CLOCK
-    foreach iterm [$branch getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $net
-      }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set output [$inst findITerm Y]
+      lappend sinks {*}[buffered_sinks [$output getNet]]
+    } elseif {![string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend sinks "[$inst getName]/CLK"
     }
-    [$repeater findITerm A] connect $branch
-    [$repeater findITerm Y] connect $net
-    est::estimate_parasitic_net [sta::find_net [$branch getName]]
-    set branch $net
-    lappend repeaters $repeater
   }
-  est::estimate_parasitic_net [sta::find_net [$branch getName]]
-  return $repeaters
+  return $sinks
 }
 
-proc remove_repeaters {name repeaters} {
-  set block [ord::get_db_block]
-  set branch [$block findNet ${name}_branch]
-  set last [[[lindex $repeaters end] findITerm Y] getNet]
-  foreach iterm [$last getITerms] {
+# Mean arrival at SS of the ungated registers and of the gated ones
+proc register_means {ungated} {
+  set latencies [dict get [::clock_arrival::latencies [list $::sram_master]] clk]
+  set sums {0.0 0.0}
+  set counts {0 0}
+  dict for {pin times} $latencies {
+    set index [expr {[dict exists $ungated [string map {\\ {}} [get_full_name $pin]]] ? 0 : 1}]
+    lset sums $index [expr {[lindex $sums $index] + 1e12 * [dict get $times slow]}]
+    lset counts $index [expr {[lindex $counts $index] + 1}]
+  }
+  return [list [expr {[lindex $sums 0] / [lindex $counts 0]}] [expr {[lindex $sums 1] / [lindex $counts 1]}]]
+}
+
+# The builder gives the ungated registers a tree of their own behind a chain
+# of delay buffers, sized against its estimate of the clock gates' insertion.
+# On this design that chain overshoots by about 40 ps at SS, which shows as
+# skew between the ungated and the gated registers. We take as many buffers
+# off the head of the chain as the difference between the two means covers.
+set chain {}
+set net $root_net
+while {1} {
+  set next ""
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match delaybuf* [$inst getName]]} {
+      set next $inst
+    }
+  }
+  if {$next eq ""} {
+    break
+  }
+  lappend chain $next
+  set net [[$next findITerm Y] getNet]
+}
+set ungated {}
+foreach pin [buffered_sinks $net] {
+  dict set ungated [string map {\\ {}} $pin] 1
+}
+if {![llength $chain] || ![dict size $ungated]} {
+  utl::error FLW 23 "No delay chain ahead of the ungated register tree"
+}
+lassign [register_means $ungated] ungated_mean gated_mean
+set head [clock_arrival "[[lindex $chain 0] getName]/A" slow]
+set tail [clock_arrival "[[lindex $chain end] getName]/Y" slow]
+set stage [expr {($tail - $head) / [llength $chain]}]
+set count [expr {min([llength $chain], max(0, round(($ungated_mean - $gated_mean) / $stage)))}]
+puts [format "Ungated registers: %d behind %d delay buffers of %.1f ps, mean %.1f ps at SS against %.1f gated, %d buffers off" \
+  [dict size $ungated] [llength $chain] $stage $ungated_mean $gated_mean $count]
+foreach buffer [lrange $chain 0 [expr {$count - 1}]] {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
     if {[$iterm isInputSignal]} {
       $iterm disconnect
-      $iterm connect $branch
+      $iterm connect $input
     }
   }
-  foreach repeater $repeaters {
-    set net [[$repeater findITerm Y] getNet]
-    odb::dbInst_destroy $repeater
-    odb::dbNet_destroy $net
-  }
-  est::estimate_parasitic_net [sta::find_net [$branch getName]]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  est::estimate_parasitic_net [sta::find_net [$input getName]]
 }
+lassign [register_means $ungated] ungated_mean gated_mean
+puts [format "Ungated mean %.1f ps at SS against %.1f gated" $ungated_mean $gated_mean]
 
-set taps {}
-set root_location [iterm_center [lindex [$root_net getITerms] 0]]
-foreach bterm [$root_net getBTerms] {
-  set box [$bterm getBBox]
-  set root_location [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-dict set taps $root_net [list 0.0 $root_location]
-foreach output [ungated_tree_nets $root_net] {
-  set arrival [clock_arrival [pin_name $output] fast]
-  if {$arrival ne ""} {
-    dict set taps [$output getNet] [list $arrival [iterm_center $output]]
-  }
-}
-if {![dict size $taps]} {
-  utl::error FLW 21 "No timed net in the ungated clock tree"
-}
-
-set pin_master [[ord::get_db] findMaster $sram_branch_buffer]
-set tap_master [[ord::get_db] findMaster $clock_root_buffer]
-set away [expr {round(3.0 * $dbu)}]
-set trials 12
-set branch_buffers {}
-set goal [expr {[mean_clock_arrival clk fast] - $sram_clock_target}]
-puts [format "Bank branches: %d ungated tree nets, arrival goal %.1f ps at FF" [dict size $taps] $goal]
-foreach bank $banks {
-  set pin [$bank findITerm clk]
-  lassign [iterm_center $pin] x y
-  set box [$bank getBBox]
-  if {$x - [$box xMin] < [$box xMax] - $x} {
-    set x [expr {[$box xMin] - $away - [$pin_master getWidth]}]
-  } else {
-    set x [expr {[$box xMax] + $away}]
-  }
-
-  set name "[string map {. _ \\ {} \[ {} \] {}} [$bank getName]]_clock"
-  set pin_buffer [odb::dbInst_create $block $pin_master ${name}_buffer]
-  $pin_buffer setLocation $x [expr {$y - [$pin_master getHeight] / 2}]
-  $pin_buffer setPlacementStatus PLACED
-  set pin_net [odb::dbNet_create $block $name]
-  $pin_net setSigType CLOCK
-  [$pin_buffer findITerm Y] connect $pin_net
-  $pin connect $pin_net
-  est::estimate_parasitic_net [sta::find_net $name]
-
-  set tap_buffer [odb::dbInst_create $block $tap_master ${name}_tap]
-  $tap_buffer setPlacementStatus PLACED
-  set branch_net [odb::dbNet_create $block ${name}_branch]
-  $branch_net setSigType CLOCK
-  [$tap_buffer findITerm Y] connect $branch_net
-  [$pin_buffer findITerm A] connect $branch_net
-  set input [$tap_buffer findITerm A]
-  set location [iterm_center [$pin_buffer findITerm A]]
-
-  # Each trial corrects the estimate by its own miss, and the next trial
-  # takes the untried tap that the corrected estimate puts closest
-  set correction 0.0
-  set tried {}
-  set best ""
-  for {set trial 0} {$trial < $trials} {incr trial} {
-    set choice ""
-    dict for {tap entry} $taps {
-      if {$tap in $tried} {
-        continue
-      }
-      lassign $entry tap_fast tap_location
-      set predicted [expr {$tap_fast + [branch_estimate [distance $tap_location $location]] + $correction}]
-      set miss [expr {abs($predicted - $goal)}]
-      if {$choice eq "" || $miss < [lindex $choice 0]} {
-        set choice [list $miss $tap $predicted $tap_location]
-      }
-    }
-    if {$choice eq ""} {
-      break
-    }
-    lassign $choice - tap predicted tap_location
-    lappend tried $tap
-
-    $tap_buffer setLocation {*}[clear_of_obstacles {*}$tap_location]
-    $input connect $tap
-    est::estimate_parasitic_net [sta::find_net [$tap getName]]
-    set repeaters [build_repeaters $name $tap_master $tap_location $location]
-    set measured [clock_arrival [pin_name $pin] fast]
-    if {[llength $repeaters]} {
-      remove_repeaters $name $repeaters
-    }
-    $input disconnect
-    est::estimate_parasitic_net [sta::find_net [$tap getName]]
-    if {$measured eq ""} {
-      continue
-    }
-    puts [format "  %s from %s: %.1f ps at FF, estimate %.1f" [$bank getName] [$tap getName] $measured $predicted]
-    set correction [expr {$correction + $measured - $predicted}]
-    set miss [expr {abs($measured - $goal)}]
-    if {$best eq "" || $miss < [lindex $best 0]} {
-      set best [list $miss $tap $tap_location]
-    }
-    if {$miss < 3.0} {
-      break
-    }
-  }
-  if {$best eq ""} {
-    utl::error FLW 22 "No clock arrival at [$bank getName]/clk from any tap"
-  }
-  lassign $best - tap tap_location
-  $tap_buffer setLocation {*}[clear_of_obstacles {*}$tap_location]
-  $input connect $tap
-  est::estimate_parasitic_net [sta::find_net [$tap getName]]
-  build_repeaters $name $tap_master $tap_location $location
-  dict set branch_buffers $bank $tap_buffer
-}
-
-# Legal placement with the tree and branch buffers
+# Banks stay off the clock until flow/sram_clock.tcl gives each its branch
 detailed_placement
 check_placement -verbose
-
-# Branches as built
 estimate_parasitics -placement
-set mean_slow [mean_clock_arrival clk slow]
-set mean_fast [mean_clock_arrival clk fast]
-puts [format "Register mean arrival: %.1f ps at SS, %.1f ps at FF" $mean_slow $mean_fast]
-dict for {bank buffer} $branch_buffers {
-  set pin [pin_name [$bank findITerm clk]]
-  set tap [[$buffer findITerm A] getNet]
-  puts [format "%s: tap %s, %.1f ps early at SS, %.1f ps early at FF" [$bank getName] [$tap getName] \
-    [expr {$mean_slow - [clock_arrival $pin slow]}] [expr {$mean_fast - [clock_arrival $pin fast]}]]
+
+# Register arrivals, and the clock gates' own clock pins
+set latencies [dict get [::clock_arrival::latencies [list $sram_master]] clk]
+set gate_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == CLK"]
+foreach corner $corners {
+  set values {}
+  dict for {pin times} $latencies {
+    lappend values [expr {1e12 * [dict get $times $corner]}]
+  }
+  set gate_values [lmap pin $gate_pins {clock_arrival [get_full_name $pin] $corner}]
+  puts [format "Tree at %s: registers %.1f / %.1f / %.1f ps (min / mean / max), %d clock gates at mean %.1f ps" \
+    $corner [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+    [tcl::mathfunc::max {*}$values] [llength $gate_values] [expr {[tcl::mathop::+ {*}$gate_values] / [llength $gate_values]}]]
 }
 
-write_db $build_dir/4_1_cts.odb
+write_db $build_dir/4_1_tree.odb

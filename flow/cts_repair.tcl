@@ -3,7 +3,7 @@ set_thread_count $backend_threads
 
 suppress_message STA 1212
 read_corner_views
-read_db $build_dir/4_1_cts.odb
+read_db $build_dir/4_2_sram_clock.odb
 set_layer_parasitics
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

@@ -45,7 +45,33 @@ if {$overflow > 0} {
   utl::error FLW 31 "Global route overflow $overflow, see $image"
 }
 
-# Timing on the guides
+# Timing on the guides, before repair
+estimate_parasitics -global_routing
+report_to $reports/global_route_before_repair.rpt {
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  report_tns -min
+}
+
+# Repair on the guides' parasitics. Each repair moves cells, so the nets that
+# legalization touched are routed again.
+set_dont_use $dont_use_cells
+set_max_fanout $max_fanout [current_design]
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
+# Timing on the guides, repaired
 estimate_parasitics -global_routing
 report_to $reports/global_route_timing.rpt {
   report_worst_slack -max
