@@ -139,7 +139,7 @@ $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb flow/global_route.tcl
 	$(call backend_stage,flow/global_route.tcl,global_route)
 
 # Detailed routing alone can take over an hour on 4 threads
-$(FLOW_DIR)/5_2_route.odb: STAGE_TIMEOUT = 150m
+$(FLOW_DIR)/5_2_route.odb: private STAGE_TIMEOUT = 150m
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb flow/detail_route.tcl
 	$(call backend_stage,flow/detail_route.tcl,detail_route)
 
@@ -252,10 +252,10 @@ $(HANDOFF_DIR)/blt.lef: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.slow.spef $(
 
 $(HANDOFF_DIR)/blt.sdc: $(HANDOFF_DIR)/blt.lef
 
-$(HANDOFF_DIR)/blt_ss.lib: $(FLOW_DIR)/6_final.slow.spef $(HANDOFF_INPUTS)
+$(HANDOFF_DIR)/blt_ss.lib: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.slow.spef $(HANDOFF_INPUTS)
 	$(call backend_stage,flow/handoff.tcl,handoff_slow,CORNER=slow)
 
-$(HANDOFF_DIR)/blt_ff.lib: $(FLOW_DIR)/6_final.fast.spef $(HANDOFF_INPUTS)
+$(HANDOFF_DIR)/blt_ff.lib: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.fast.spef $(HANDOFF_INPUTS)
 	$(call backend_stage,flow/handoff.tcl,handoff_fast,CORNER=fast)
 
 # Layout, netlist and parasitics are hard links to the flow's own files
@@ -284,7 +284,7 @@ handoff-check-bad: handoff
 	    -log $(FLOW_DIR)/handoff_check_bad.log > /dev/null; then \
 	  echo "check_handoff accepted an SS model without cmd_valid"; exit 1; \
 	fi
-	@grep "^FAIL blt_ss_ports: .* cmd_valid" $(FLOW_DIR)/handoff_check_bad.log
+	@grep "^FAIL blt_ss_ports: .*(cmd_valid)" $(FLOW_DIR)/handoff_check_bad.log
 	@echo "check_handoff rejected the missing pin, as it must"
 
 # Gate-level checks: scan flush and four-state reset
@@ -309,19 +309,21 @@ reset-x: $(NETLIST)
 	timeout $(GATE_TIMEOUT) tclsh scripts/reset_x.tcl -netlist $(NETLIST) -out $(GATE_DIR)/reset_x \
 	  -limit $(GATE_STEP_LIMIT)
 
-# Two chains crossed, and the first shift edge 2 cycles after scan_en rises
+# Two chains crossed, and scan_en changed 2 cycles before the first shift edge
+# and after the last
 scan-flush-bad: $(NETLIST)
 	@mkdir -p $(GATE_DIR)/scan_flush_bad
 	@if timeout $(GATE_TIMEOUT) tclsh scripts/scan_flush.tcl -netlist $(NETLIST) -chains $(SCAN_CHAINS) \
-	    -out $(GATE_DIR)/scan_flush_bad -limit $(GATE_STEP_LIMIT) -swap 3:300,9:250 -setup 2 \
+	    -out $(GATE_DIR)/scan_flush_bad -limit $(GATE_STEP_LIMIT) -swap 3:300,9:250 -wait 2 \
 	    > $(GATE_DIR)/scan_flush_bad.log 2>&1; then \
-	  echo "scan_flush accepted crossed chains and a short scan_en setup"; exit 1; \
+	  echo "scan_flush accepted crossed chains and scan_en changed near a shift edge"; exit 1; \
 	fi
 	@grep "^FAIL chain 3:" $(GATE_DIR)/scan_flush_bad/scan_flush_tb.log
 	@grep "^FAIL chain 9:" $(GATE_DIR)/scan_flush_bad/scan_flush_tb.log
 	@test $$(grep -c "^PASS chain" $(GATE_DIR)/scan_flush_bad/scan_flush_tb.log) -eq 14
 	@grep -m 1 "active clk edge .* after scan_en changed" $(GATE_DIR)/scan_flush_bad/scan_flush_tb.log
-	@echo "scan_flush rejected the crossed chains and the short setup, as it must"
+	@grep -m 1 "scan_en changed .* after an active clk edge" $(GATE_DIR)/scan_flush_bad/scan_flush_tb.log
+	@echo "scan_flush rejected the crossed chains and the scan_en changes, as it must"
 
 # The register behind cpl_valid holds its own unknown value
 reset-x-bad: $(NETLIST)

@@ -12,30 +12,49 @@ connect it and time it. Figures that no run has produced yet are marked
 Views
 -----
 
-The Makefile is to build every view from the checkout and the installed tools.
-The flow reaches a placed database today, and the stages that stream the views
-are not part of it yet, so the target is [pending]. None of the views is kept
-in the repository.
+``make handoff`` gathers the views in ``build/blt/handoff``. The layout,
+netlist and parasitics are the flow's final files under new names. The
+abstract, the timing models and the constraints are written from the final
+routed database by ``flow/handoff.tcl``. ``make handoff-check`` reads the
+LEF and both Liberty files back and compares them with the ports of
+``rtl/blt.sv`` and with the layout. None of the views is kept in the
+repository.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - Routed layout of the block
-   * - LEF
-     - Abstract with the outline, pins, the monitor hole and the blockages
-   * - Liberty, SS
-     - Timing model at 0.63 V, 100 C
-   * - Liberty, FF
-     - Timing model at the fast corner, for hold
-   * - Netlist
-     - Verilog gate-level netlist after routing, with the scan chains
-   * - SPEF
-     - Extracted parasitics of the routed block
-   * - SDC
-     - Functional and shift mode constraints of the block
+   * - ``blt.gds``
+     - Routed layout, with cells and banks as instances of the kit's layouts
+   * - ``blt.lef``
+     - Outline, signal pins, ``VDD`` and ``VSS`` on M9, obstructions on M1 to M9
+   * - ``blt_ss.lib``, ``blt_ff.lib``
+     - Timing models ``blt_ss`` (0.63 V, 100 C) and ``blt_ff`` (0.77 V, 0 C), cell ``blt``
+   * - ``blt.v``
+     - Netlist after routing, with the scan chains, without fill and tap cells
+   * - ``blt_ss.spef``, ``blt_ff.spef``
+     - Parasitics extracted from the routed layout
+   * - ``blt.sdc``
+     - Functional constraints as signed off, budgets resolved to a register of this layout
+
+The abstract obstructs every layer over the whole block, from 3.217 um above
+the south edge, so the core routes nothing across it. The monitor keep-out
+lies inside these obstructions.
+
+Each timing model is written by ``write_timing_model`` in a session that
+loads only its own corner (cell libraries, the bank's typical view and that
+corner's SPEF). With both corners loaded, the fast model would take the slow
+clock-to-output and hide hold misses in the core. The clock is propagated
+through the block's tree, and the functional constraints apply, with 5%
+derates and ``scan_en`` held low, so ``scan_en`` has no arc. They are read
+without ``set_driving_cell``, because the tool adds each driver's delay to
+the arcs (the clock's, about 38 ps at SS, to every arc), while the core times
+its own drivers. Inputs have setup and hold checks against ``clk`` at the pin,
+so they include the insertion delay given by the clock-tree arcs of ``clk``.
+Hold checks of 150 to 280 ps and negative setup checks are therefore normal.
+Outputs have delay and slew tables over the load. ``cpl_token[3:2]`` are tied
+low and have no arc. ``VDD`` and ``VSS`` appear as inputs without arcs.
 
 Paths to and from the banks are timed with the SRAM's typical-only view under
 a 10% derate, so the SS and FF figures for those paths are estimates. No port
@@ -323,9 +342,32 @@ and the logic at the activity of the sustained workload.
 Scan
 ----
 
-Every flop of the block is a scan flop on one of 16 chains, from
-``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` is held low in functional mode
-and high in shift mode, and it also enables every clock gate, so the whole
-block shifts. Shift runs at 200 MHz with 1.0 ns input and output delays. The
-SRAMs are not on the chains. The chains are stitched by location after
-placement. In run r04 they hold 499 or 500 flops each.
+Every flop of the block is an SDFH scan flop on one of 16 chains, from
+``scan_in[i]`` to ``scan_out[i]`` through the port buffers. ``scan_en`` is
+held low in functional mode and high in shift mode, and it also enables every
+clock gate, so in shift mode every flop takes ``SI`` and ``rst_n`` and the
+functional inputs have no effect. Shift runs at 200 MHz with 1.0 ns input and
+output delays. The SRAMs are not on the chains.
+
+The chains are stitched by location after placement, and the flow writes the
+order of every chain to ``scan_chains.csv`` beside the database. An SDFH flop
+has only an inverted output, and each flop's ``QN`` drives the next flop's
+``SI`` with no inverter between them, so a chain inverts when it holds an odd
+number of flops. A tester takes the lengths from the file that belongs to the
+delivered netlist, because they can move by one between placements. In the
+placed database of run r05 (8,189 flops) chains 0, 5 and 10 hold 511 flops
+and invert, and the other 13 hold 512 and do not.
+
+``scan_en`` is timed with a multicycle of 5 cycles, so it may change only
+while the clock is stopped, at least 5 shift-clock cycles (25 ns) after the
+last active edge and at least 5 before the next one. The scan flush testbench
+asserts this on its own stimulus.
+
+``make scan-flush`` checks the chains on the final netlist. It shifts a
+pseudo-random sequence into all 16 chains at once, 128 bits more than the
+longest chain, and compares every ``scan_out`` with its own ``scan_in`` after
+exactly the chain length and with the chain's polarity, and with no other
+``scan_in`` at any delay. The simulation has zero delay except for 10 ps at
+each flop output. ``make reset-x`` runs a short four-state simulation of the
+same netlist from unknown flops, with ``rst_n`` low for one edge, and fails if
+any valid or ready output is unknown after reset.

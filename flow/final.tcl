@@ -47,38 +47,38 @@ if {![info exists ::env(CORNER)]} {
     -rd tech_file=$build_dir/klayout.lyt \
     -rd layer_map= \
     -r $::env(FLOW_HOME)/util/def2stream.py > $build_dir/gds.log 2>@1
-  return
-}
+} else {
 
-# One corner: extraction and timing
-set corner $::env(CORNER)
-if {$corner ni $corners} {
-  utl::error FLW 61 "CORNER must be one of $corners"
-}
-suppress_message STA 1212
-read_single_corner_views $corner
-read_db $build_dir/6_final.odb
+  # One corner: extraction and timing
+  set corner $::env(CORNER)
+  if {$corner ni $corners} {
+    utl::error FLW 61 "CORNER must be one of $corners"
+  }
+  suppress_message STA 1212
+  read_single_corner_views $corner
+  read_db $build_dir/6_final.odb
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/6_final.$corner.spef
-read_spef $build_dir/6_final.$corner.spef
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $build_dir/6_final.$corner.spef
+  read_spef $build_dir/6_final.$corner.spef
 
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
 
-report_to $reports/final_timing_$corner.rpt {
-  report_worst_slack -max
-  report_tns -max
-  report_worst_slack -min
-  report_tns -min
-  report_clock_skew
-  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format summary
-  report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format summary
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-}
-report_to $reports/final_paths_$corner.rpt {
-  report_checks -path_delay max -fields {slew cap fanout} -digits 1
-  report_checks -path_delay min -fields {slew cap fanout} -digits 1
+  report_to $reports/final_timing_$corner.rpt {
+    report_worst_slack -max
+    report_tns -max
+    report_worst_slack -min
+    report_tns -min
+    report_clock_skew
+    report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format summary
+    report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format summary
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+  }
+  report_to $reports/final_paths_$corner.rpt {
+    report_checks -path_delay max -fields {slew cap fanout} -digits 1
+    report_checks -path_delay min -fields {slew cap fanout} -digits 1
+  }
 }

@@ -19,15 +19,39 @@ read_slang -D SYNTHESIS --ignore-assertions --top $design {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $design
 
-# Generic synthesis, flat, without the stock adder cells
-synth -flatten -top $design -noabc -run :fine
-synth -top $design -noabc -run fine:
+# Generic synthesis, flat, without the stock adder cells. These are the steps
+# of synth with its state machine recoding left out and -keepdc on every
+# optimization, so that each RTL register keeps its encoding and its own flop.
+# Otherwise registers without a reset that hold equal values are merged, and
+# the netlist's registers no longer pair with the RTL's for the sign-off proof.
+hierarchy -check -top $design
+yosys proc
+check
+flatten
+opt_expr -keepdc
+opt_clean
+check
+opt -nodffe -nosdff -keepdc
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap
+opt_clean
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap
+opt -fast -keepdc
 chformal -remove
 delete {t:$print}
 
 # Register cells take the name of the register they drive
 yosys rename -wire
-opt -purge
+opt -purge -keepdc
 
 # Flops: LVT DFFHQN only, so that every flop has a scan twin
 set dont_use_args {}
@@ -35,7 +59,7 @@ foreach cell $dont_use_cells {
   lappend dont_use_args -dont_use $cell
 }
 dfflibmap -liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib {*}$dont_use_args
-opt
+opt -keepdc
 setundef -zero
 
 # Logic mapped for delay at the functional period. A delay map costs about 10%
