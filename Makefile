@@ -143,11 +143,16 @@ $(FLOW_DIR)/5_2_route.odb: private STAGE_TIMEOUT = 150m
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb flow/detail_route.tcl
 	$(call backend_stage,flow/detail_route.tcl,detail_route)
 
-$(FLOW_DIR)/5_3_fill.odb: $(FLOW_DIR)/5_2_route.odb flow/fill.tcl
+# Timing repair on the routed database's extracted parasitics, routed again
+# where it changed cells
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb flow/eco.tcl $(CONSTRAINTS)
+	$(call backend_stage,flow/eco.tcl,eco)
+
+$(FLOW_DIR)/5_4_fill.odb: $(FLOW_DIR)/5_3_eco.odb flow/fill.tcl
 	$(call backend_stage,flow/fill.tcl,fill)
 
 # Database, DEF, netlist and GDS in one session
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_3_fill.odb flow/final.tcl
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_4_fill.odb flow/final.tcl
 	$(call backend_stage,flow/final.tcl,final)
 
 $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
@@ -163,7 +168,7 @@ $(FLOW_DIR)/reports/clock_final.rpt: $(FLOW_DIR)/6_final.slow.spef $(FLOW_DIR)/6
 .PHONY: cts route final gds
 
 cts: $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/reports/clock_cts.rpt
-route: $(FLOW_DIR)/5_3_fill.odb
+route: $(FLOW_DIR)/5_4_fill.odb
 final: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.slow.spef $(FLOW_DIR)/6_final.fast.spef $(FLOW_DIR)/reports/clock_final.rpt
 gds: $(FLOW_DIR)/6_final.gds
 

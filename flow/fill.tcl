@@ -2,7 +2,7 @@ source flow/config.tcl
 set_thread_count $backend_threads
 
 read_cell_lefs
-read_db $build_dir/5_2_route.odb
+read_db $build_dir/5_3_eco.odb
 
 filler_placement $filler_cells
 global_connect
@@ -21,4 +21,4 @@ if {$unconnected} {
   utl::error FLW 50 "$unconnected supply pins are unconnected"
 }
 
-write_db $build_dir/5_3_fill.odb
+write_db $build_dir/5_4_fill.odb

@@ -10,7 +10,7 @@ file mkdir $reports
 # both loaded a view of one corner can pick up the other's delays.
 if {![info exists ::env(CORNER)]} {
   read_cell_lefs
-  read_db $build_dir/5_3_fill.odb
+  read_db $build_dir/5_4_fill.odb
   global_connect
   write_db $build_dir/6_final.odb
 

@@ -1,0 +1,89 @@
+source flow/config.tcl
+set_thread_count $route_threads
+
+suppress_message STA 1212
+read_corner_views
+read_db $build_dir/5_2_route.odb
+set_layer_parasitics
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Parasitics of the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $extraction_rules
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+set reports $build_dir/reports
+file mkdir $reports
+report_to $reports/eco_before.rpt {
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  report_tns -min
+}
+
+# Repair on the extracted parasitics. Cells that repair does not touch are
+# locked while the legalizer runs, so that only new and resized cells move.
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+global_route -start_incremental
+set_dont_use $dont_use_cells
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+
+set unchanged {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend unchanged $inst
+  }
+}
+detailed_placement
+foreach inst $unchanged {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets whose pins were added, resized or moved lose their wires, and the
+# incremental global route gives them new guides
+set touched 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
+  }
+}
+puts "ECO: $touched nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+global_connect
+
+set markers 0
+if {[file exists $reports/eco_route_drc.rpt]} {
+  set stream [open $reports/eco_route_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+}
+puts "ECO route: $markers violations"
+if {$markers > 0} {
+  utl::warn FLW 70 "$markers detailed route violations after the ECO, see $reports/eco_route_drc.rpt"
+}
+
+write_db $build_dir/5_3_eco.odb
