@@ -189,3 +189,32 @@ and the sign-off run. Their results are kept with the runs.
        multiplexers select from registered state, so only the macro enables
        wait for the grant.
      - Placed timing at SS (run records r03 and after)
+   * - R20
+     - Found at the clock tree. A bank 250 um from the clock pin needs about
+       150 ps at FF for its own branch, while the register tree's mean was
+       184 ps, so no tap on the tree makes the far banks 45 ps early (R11).
+     - high
+     - A common delay sits at the root of the register tree, after the pin
+       and ahead of both of the tree builder's trees, and the bank branches
+       tap the clock before or inside it. The delay is common to every
+       register path and port budget.
+     - Bank offsets in the clock report at SS and FF (run records r07 and
+       after), ``make signoff``
+   * - R21
+     - Found at the clock tree. One clock gate per enable clocks up to 190
+       registers, and the tree builder clocks such a gate 74 ps ahead of the
+       register mean at SS on average, so enable paths from late registers
+       fail by up to 200 ps.
+     - high
+     - The flow splits every gate into copies of at most 16 registers, each
+       placed among its registers and driving them directly.
+     - Setup before and after the split (run record r08), the sign-off
+       equivalence proof of the split netlist
+   * - R22
+     - Found by the sign-off RTL proof. Synthesis merged registers without a
+       reset that hold equal values and recoded two state machines, so 4,325
+       of 8,273 netlist registers could not be paired with the RTL's.
+     - medium
+     - Synthesis keeps each RTL register and its encoding (no state machine
+       recoding, -keepdc on every optimization), for 2.2% more cells.
+     - The sign-off ``rtl`` check on the synthesized and final netlists

@@ -44,6 +44,10 @@ set sram_lib $lib_dir/$sram_master.lib
 # fractional drive strengths hurt routability.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
+# Once the flops are scan flops, repair may size them within SDFH, because a
+# weak SDFHx1 output into a wide fanout was the start of the worst paths
+set repair_dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF*}
+
 # Functional clock in ps
 set clock_period 888.8
 
@@ -106,11 +110,18 @@ proc check_constraints {} {
   }
 }
 
-# Runs a report into a file
+# Runs a report into a file. A report that fails is noted in the log and
+# in the file, and the stage goes on, so that its database is still written.
 proc report_to {file body} {
   utl::redirectFileBegin $file
-  uplevel 1 $body
+  set failed [catch {uplevel 1 $body} message]
+  if {$failed} {
+    puts "REPORT FAILED: $message"
+  }
   utl::redirectFileEnd
+  if {$failed} {
+    utl::warn FLW 14 "Report into $file failed: $message"
+  }
 }
 
 # ---------------------------------------------------------------------------

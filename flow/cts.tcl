@@ -33,8 +33,8 @@ foreach inst [$block getInsts] {
 # Synthesis gives each enable one gate, which can clock up to 190 registers
 # across a unit. The tree builder then hangs a buffered subtree below each
 # gate and balances the gates' clock pins against the ungated registers, so
-# the gates are clocked about 145 ps ahead of the register mean at SS and
-# every enable path loses that much. Each gate is cloned once for every
+# the gates are clocked about 75 ps ahead of the register mean at SS, and an
+# enable path from a late register lost over 200 ps. Each gate is cloned once for every
 # clock_gate_sinks registers, split by halving the group across its longer
 # side, and each copy placed at its group's centre drives it directly.
 proc split_by_location {iterms size} {

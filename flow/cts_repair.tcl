@@ -15,7 +15,7 @@ set ::clock_tree_built 1
 read_constraints
 check_constraints
 set_propagated_clock [all_clocks]
-set_dont_use $dont_use_cells
+set_dont_use $repair_dont_use_cells
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 

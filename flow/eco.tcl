@@ -35,7 +35,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-set_dont_use $dont_use_cells
+set_dont_use $repair_dont_use_cells
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 
@@ -83,7 +83,7 @@ if {[file exists $reports/eco_route_drc.rpt]} {
 }
 puts "ECO route: $markers violations"
 if {$markers > 0} {
-  utl::warn FLW 70 "$markers detailed route violations after the ECO, see $reports/eco_route_drc.rpt"
+  utl::warn FLW 71 "$markers detailed route violations after the ECO, see $reports/eco_route_drc.rpt"
 }
 
 write_db $build_dir/5_3_eco.odb

@@ -56,7 +56,7 @@ report_to $reports/global_route_before_repair.rpt {
 
 # Repair on the guides' parasitics. Each repair moves cells, so the nets that
 # legalization touched are routed again.
-set_dont_use $dont_use_cells
+set_dont_use $repair_dont_use_cells
 set_max_fanout $max_fanout [current_design]
 repair_design
 global_route -start_incremental
@@ -71,6 +71,8 @@ detailed_placement
 global_route -end_incremental
 check_placement -verbose
 
+write_db $build_dir/5_1_grt.odb
+
 # Timing on the guides, repaired
 estimate_parasitics -global_routing
 report_to $reports/global_route_timing.rpt {
@@ -82,5 +84,3 @@ report_to $reports/global_route_timing.rpt {
   report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format summary
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
-
-write_db $build_dir/5_1_grt.odb

@@ -8,7 +8,7 @@ read_constraints
 check_constraints
 set_layer_parasitics
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_dont_use $dont_use_cells
+set_dont_use $repair_dont_use_cells
 set_max_fanout $max_fanout [current_design]
 
 # Port buffers, then electrical repair

@@ -88,8 +88,8 @@ setup or hold between registers.
      - 54.7
 
 Repair of r07c then started from -200.3 ps and -13.0 ns of setup. The worst
-paths all ended on clock gate enables, clocked 145 ps ahead of the register
-mean (214 ps of setup skew from a late register), and repair took the worst
+paths all ended on clock gate enables, clocked 74 ps ahead of the register
+mean on average (214 ps of setup skew from a late register), and repair took the worst
 to -12.2 ps before hold repair began on 3,632 endpoints. The run was
 stopped there in favour of r08, which splits the clock gates. A try with
 the builder's -balance_levels gave the same tree to the tenth of a ps and

@@ -87,3 +87,25 @@ from synthesis, without the eight SRAMs (11,007 um2 by their Liberty).
      - -10.1 ps at FF
      - 0
      - not reached
+   * - :doc:`r07_clock_tree`
+     - 264362f (scripts), database of r05
+     - 2
+     - clock tree, repair stopped in hold
+     - 52,253
+     - 6,522
+     - -12.2 (tree, placement parasitics)
+     - not recorded
+     - not repaired
+     - not routed
+     - not routed
+   * - :doc:`r08_gate_split`
+     - 264362f, database of r05
+     - 2
+     - global route, detailed route stopped
+     - 52,253
+     - 6,522
+     - -17.5 (global route)
+     - -0.21
+     - +2.8 ps at FF
+     - 0
+     - not reached
