@@ -36,6 +36,8 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 set_dont_use $repair_dont_use_cells
+set_max_fanout $max_fanout [current_design]
+repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 
