@@ -165,11 +165,16 @@ $(FLOW_DIR)/reports/clock_final.rpt: $(FLOW_DIR)/6_final.slow.spef $(FLOW_DIR)/6
 	@CLOCK_DB=$(FLOW_DIR)/6_final.odb CLOCK_REPORT=$@ $(OPENROAD) scripts/clock_report.tcl \
 	  -log $(FLOW_DIR)/clock_final.log > /dev/null || { tail -20 $(FLOW_DIR)/clock_final.log; exit 1; }
 
+# Layout picture of the final database
+$(FLOW_DIR)/reports/final.png: $(FLOW_DIR)/6_final.odb flow/final_image.tcl flow/image.tcl
+	$(call backend_stage,flow/final_image.tcl,final_image)
+
 .PHONY: cts route final gds
 
 cts: $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/reports/clock_cts.rpt
 route: $(FLOW_DIR)/5_4_fill.odb
-final: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.slow.spef $(FLOW_DIR)/6_final.fast.spef $(FLOW_DIR)/reports/clock_final.rpt
+final: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.slow.spef $(FLOW_DIR)/6_final.fast.spef $(FLOW_DIR)/reports/clock_final.rpt \
+  $(FLOW_DIR)/reports/final.png
 gds: $(FLOW_DIR)/6_final.gds
 
 # ---------------------------------------------------------------------------

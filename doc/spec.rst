@@ -517,6 +517,20 @@ FF (R11). The early clock also moves read data earlier into G1 and costs the
 same amount in A1 (see Timing budgets). Room for one hold buffer is left beside
 each address, ``ce_in`` and ``we_in`` pin.
 
+The tree is built in three steps. First every clock gate is split into copies
+that clock at most 16 registers each, each copy placed among its registers,
+because one gate for an enable of up to 190 registers is clocked about 75 ps
+ahead of the mean and takes that from every enable path (R21). The tree
+builder then builds the register tree with the gates in it, with the banks
+left off, and the flow takes off the delay buffers by which the builder's
+ungated branch overshoots the gated ones. Last, each bank gets its own branch:
+a tap buffer on a net of the ungated tree, repeaters every 90 um, and a buffer
+beside the bank's clock pin. A bank 250 um from the clock pin needs about
+150 ps at FF for its branch alone, which is close to the whole register tree,
+so a common delay is placed at the root of the register tree, after the pin,
+until even the farthest bank can be 45 ps early (R20). The taps are chosen in
+rounds, each timed at FF, and aim 53 ps ahead of the register mean.
+
 Reset
 -----
 

@@ -1,6 +1,6 @@
-# Placement picture without the supply grid
+# Layout picture without the supply grid
 gui::fit
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
-save_image -resolution 0.2 $::build_dir/reports/place.png
+save_image -resolution 0.2 $::image_file

@@ -12,4 +12,5 @@ global_route -allow_congestion -verbose
 utl::teeFileEnd
 
 # Layout picture, rendered offscreen
+set image_file $reports/place.png
 gui::show "source flow/image.tcl" false
