@@ -109,3 +109,14 @@ from synthesis, without the eight SRAMs (11,007 um2 by their Liberty).
      - +2.8 ps at FF
      - 0
      - not reached
+   * - :doc:`r09_first_route`
+     - 610df17 to d37b55b
+     - 2
+     - detailed route, stopped at its limit
+     - 53,401
+     - 6,667
+     - -16.5 (global route)
+     - -0.14
+     - +1.4 ps at FF
+     - 0
+     - 1,357 router markers after the initial route
