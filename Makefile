@@ -105,8 +105,10 @@ clean-flow:
 # Physical flow, clock tree to GDS
 #
 # The same stage pattern on 4 threads, with each stage's peak memory noted
-# beside its time. To run the stages on a copy of a placed database, put it in
-# build/NAME and give make FLOW_DIR=build/NAME -o build/NAME/3_place.odb.
+# beside its time. The stage's standard output goes to NAME.out line by line,
+# so a long stage's progress can be read there; NAME.log is written in blocks.
+# To run the stages on a copy of a placed database, put it in build/NAME and
+# give make FLOW_DIR=build/NAME -o build/NAME/3_place.odb.
 # ---------------------------------------------------------------------------
 
 # Runs one OpenROAD script with a log of its own, with optional environment
@@ -116,7 +118,7 @@ BACKEND_OPENROAD = QT_QPA_PLATFORM=offscreen timeout $(STAGE_TIMEOUT) openroad -
 define backend_stage
 	@mkdir -p $(FLOW_DIR)
 	@start=$$(date +%s); \
-	$(3) /usr/bin/time -f "%M" -o $(FLOW_DIR)/$(2).memory env $(BACKEND_OPENROAD) $(1) -log $(FLOW_DIR)/$(2).log > /dev/null; \
+	$(3) /usr/bin/time -f "%M" -o $(FLOW_DIR)/$(2).memory env $(BACKEND_OPENROAD) $(1) -log $(FLOW_DIR)/$(2).log > $(FLOW_DIR)/$(2).out; \
 	status=$$?; \
 	echo "$(2) $$(( $$(date +%s) - start )) s $$(( $$(tail -1 $(FLOW_DIR)/$(2).memory) / 1024 )) MB" >> $(FLOW_DIR)/runtimes.txt; \
 	if [ $$status -ne 0 ]; then tail -20 $(FLOW_DIR)/$(2).log; exit $$status; fi
@@ -138,14 +140,17 @@ $(FLOW_DIR)/reports/clock_cts.rpt: $(FLOW_DIR)/4_cts.odb scripts/clock_report.tc
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb flow/global_route.tcl
 	$(call backend_stage,flow/global_route.tcl,global_route)
 
-# Detailed routing alone can take over an hour on 4 threads
-$(FLOW_DIR)/5_2_route.odb: private STAGE_TIMEOUT = 150m
+# Detailed routing, on 8 threads, is the longest stage
+$(FLOW_DIR)/5_2_route.odb: private STAGE_TIMEOUT = 170m
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb flow/detail_route.tcl
 	$(call backend_stage,flow/detail_route.tcl,detail_route)
 
 # Timing repair on the routed database's extracted parasitics, routed again
 # where it changed cells
-$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb flow/eco.tcl $(CONSTRAINTS)
+$(FLOW_DIR)/5_2_route.spef: $(FLOW_DIR)/5_2_route.odb flow/extract.tcl
+	$(call backend_stage,flow/extract.tcl,extract_route,EXTRACT_DB=$< EXTRACT_SPEF=$@)
+
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_2_route.spef flow/eco.tcl $(CONSTRAINTS)
 	$(call backend_stage,flow/eco.tcl,eco)
 
 $(FLOW_DIR)/5_4_fill.odb: $(FLOW_DIR)/5_3_eco.odb flow/fill.tcl

@@ -11,7 +11,11 @@ set reports $build_dir/reports
 file mkdir $reports
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-detailed_route -output_drc $reports/detail_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+# The router's markers are written after every iteration, so that where they
+# lie can be read while it runs. Past 30 iterations the markers left are
+# stubborn ones, and the stage ends so that the rest of the flow can judge them.
+detailed_route -output_drc $reports/detail_route_drc.rpt -drc_report_iter_step 1 \
+  -droute_end_iter 30 -verbose 1
 
 # Router markers left after the last iteration
 set markers 0

@@ -10,9 +10,10 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Parasitics of the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $extraction_rules
+# Parasitics of the routed wires, extracted in a session of their own
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/5_2_route.spef
+}
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -74,7 +75,7 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $touched nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 30 -verbose 1
 global_connect
 
 set markers 0

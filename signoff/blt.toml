@@ -2,10 +2,15 @@ include = "signoff/blt.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's build folder; another copy of the flow can be judged with
+# -D flow=build/NAME
+[vars]
+flow = "build/blt"
+
 [files]
-synth = "build/blt/synth.v"
-odb = "build/blt/6_final.odb"
-gds = "build/blt/6_final.gds"
+synth = "$flow/synth.v"
+odb = "$flow/6_final.odb"
+gds = "$flow/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
