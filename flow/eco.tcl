@@ -35,9 +35,31 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Each net's pins, so that a net whose pins change loses its old wires
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
 global_route -start_incremental
 set_dont_use $repair_dont_use_cells
 set_max_fanout $max_fanout [current_design]
+
+# Synthesis leaves one low tie cell for every constant-zero pin, 25 register
+# inputs across 100 um, and the resizer does not buffer a tie cell's net, so
+# its slew broke the 320 ps limit at every load. Each load gets its own tie.
+foreach tie_pin {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+  repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */$tie_pin] 0]
+}
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
@@ -57,20 +79,29 @@ foreach inst $unchanged {
 }
 check_placement -verbose
 
-# Nets whose pins were added, resized or moved lose their wires, and the
-# incremental global route gives them new guides
+# Nets whose pins were added, resized or moved, or whose pins changed, lose
+# their wires, and the incremental global route gives them new guides
 set touched 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr touched
+  set changed [expr {![dict exists $pins_before [$net getName]]
+                     || [dict get $pins_before [$net getName]] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {$changed} {
+      break
     }
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {![dict exists $before $name]
+        || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      set changed 1
+    }
+  }
+  if {$changed} {
+    odb::dbWire_destroy [$net getWire]
+    incr touched
   }
 }
 puts "ECO: $touched nets to route again"

@@ -9,3 +9,6 @@ read_db $::env(EXTRACT_DB)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $::env(EXTRACT_SPEF)
+if {![file exists $::env(EXTRACT_SPEF)]} {
+  utl::error FLW 72 "No parasitics written to $::env(EXTRACT_SPEF)"
+}
