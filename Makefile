@@ -204,13 +204,16 @@ early: $(FLOW_DIR)/3_place.odb
 # on the final database. Every step runs even after a failure, and the target
 # fails if any step did.
 SIGNOFF_OUT ?= build/signoff/blt
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, the figures that later
+# runs are held to
+SIGNOFF_FLAGS ?=
 FINAL_CHECKS = scan-flush scan-flush-bad reset-x reset-x-bad final-floorplan final-vt \
   $(FLOW_DIR)/reports/clock_final.rpt
 
 .PHONY: signoff final-floorplan final-vt
 signoff: final handoff
 	@status=0; \
-	signoff run signoff/blt.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/blt.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(FINAL_CHECKS); do \
 	  $(MAKE) -s $$check || { echo "make signoff: $$check FAILED"; status=1; }; \
 	done; \
