@@ -150,11 +150,20 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb flow/detail_route.tcl
 $(FLOW_DIR)/5_2_route.spef: $(FLOW_DIR)/5_2_route.odb flow/extract.tcl
 	$(call backend_stage,flow/extract.tcl,extract_route,EXTRACT_DB=$< EXTRACT_SPEF=$@)
 
+#
+# The ECO's own detailed route starts again from the router's first pass over
+# the whole block: in run r10 its first iteration alone took over 24 minutes
+# for 130 new cells. ECO=0 (the default) takes the routed database to fill
+# unchanged; ECO=1 puts the ECO stage between them.
+ECO ?= 0
+FILL_INPUT = $(if $(filter 1,$(ECO)),$(FLOW_DIR)/5_3_eco.odb,$(FLOW_DIR)/5_2_route.odb)
+
+$(FLOW_DIR)/5_3_eco.odb: private STAGE_TIMEOUT = 150m
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_2_route.spef flow/eco.tcl $(CONSTRAINTS)
 	$(call backend_stage,flow/eco.tcl,eco)
 
-$(FLOW_DIR)/5_4_fill.odb: $(FLOW_DIR)/5_3_eco.odb flow/fill.tcl
-	$(call backend_stage,flow/fill.tcl,fill)
+$(FLOW_DIR)/5_4_fill.odb: $(FILL_INPUT) flow/fill.tcl
+	$(call backend_stage,flow/fill.tcl,fill,FILL_INPUT=$(FILL_INPUT))
 
 # Database, DEF, netlist and GDS in one session
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_4_fill.odb flow/final.tcl

@@ -1,8 +1,10 @@
 source flow/config.tcl
 set_thread_count $backend_threads
 
+# The routed database, after the ECO stage or straight from detailed route
+# (the Makefile's ECO setting)
 read_cell_lefs
-read_db $build_dir/5_3_eco.odb
+read_db $::env(FILL_INPUT)
 
 filler_placement $filler_cells
 global_connect
