@@ -162,11 +162,11 @@ $(FLOW_DIR)/5_3_eco.odb: private STAGE_TIMEOUT = 150m
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_2_route.spef flow/eco.tcl $(CONSTRAINTS)
 	$(call backend_stage,flow/eco.tcl,eco)
 
-$(FLOW_DIR)/5_4_fill.odb: $(FILL_INPUT) flow/fill.tcl
+$(FLOW_DIR)/5_4_fill.odb: $(FILL_INPUT) flow/fill.tcl flow/fillers.tcl
 	$(call backend_stage,flow/fill.tcl,fill,FILL_INPUT=$(FILL_INPUT))
 
 # Database, DEF, netlist and GDS in one session
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_4_fill.odb flow/final.tcl
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_4_fill.odb flow/final.tcl flow/fillers.tcl
 	$(call backend_stage,flow/final.tcl,final)
 
 $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb

@@ -1,4 +1,5 @@
 source flow/config.tcl
+source flow/fillers.tcl
 set_thread_count $backend_threads
 
 # The routed database, after the ECO stage or straight from detailed route

@@ -1,4 +1,5 @@
 source flow/config.tcl
+source flow/fillers.tcl
 set_thread_count $backend_threads
 
 set reports $build_dir/reports
