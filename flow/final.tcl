@@ -13,11 +13,31 @@ if {![info exists ::env(CORNER)]} {
   read_cell_lefs
   read_db $build_dir/5_4_fill.odb
   global_connect
+
+  # Scan stitching moves scan_out[0] to the end of its chain and leaves the
+  # port's old net, the low tie that synthesis gave every constant-zero pin,
+  # under the port's name. In the Verilog netlist that name is the port, which
+  # then has two drivers. A net that bears a port's name without the port is
+  # renamed, and each port's net takes the port's name.
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    set bterm [$block findBTerm [$net getName]]
+    if {$bterm ne "NULL" && [$bterm getNet] ne $net} {
+      set name "[string map {\[ _ \] {}} [$net getName]]_internal"
+      puts "Net [$net getName] holds no port of that name: renamed $name"
+      $net rename $name
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getName] ne [$bterm getName] && [$block findNet [$bterm getName]] eq "NULL"} {
+      $net rename [$bterm getName]
+    }
+  }
   write_db $build_dir/6_final.odb
 
   # The keep-out's routing obstructions stay in the database but not in the
   # DEF, which is streamed to GDS, where they would become metal
-  set block [ord::get_db_block]
   foreach obstruction [$block getObstructions] {
     odb::dbObstruction_destroy $obstruction
   }

@@ -29,8 +29,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained by location after global placement"
-
-[[allow]]
-what = "constant_output"
-names = ["cpl_token[2]", "cpl_token[3]"]
-reason = "token status codes run from 0 to 3, so the top two bits of the 4-bit status field are always zero"
