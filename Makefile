@@ -175,9 +175,18 @@ $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.gds: $(FLOW_DI
 $(FLOW_DIR)/6_final.%.spef: $(FLOW_DIR)/6_final.odb
 	$(call backend_stage,flow/final.tcl,final_$*,CORNER=$*)
 
+# The final clock report is written even when a bank misses its offset, so
+# that make final goes on; clock-final runs the same check and fails on a miss
 $(FLOW_DIR)/reports/clock_final.rpt: $(FLOW_DIR)/6_final.slow.spef $(FLOW_DIR)/6_final.fast.spef scripts/clock_report.tcl
 	@CLOCK_DB=$(FLOW_DIR)/6_final.odb CLOCK_REPORT=$@ $(OPENROAD) scripts/clock_report.tcl \
-	  -log $(FLOW_DIR)/clock_final.log > /dev/null || { tail -20 $(FLOW_DIR)/clock_final.log; exit 1; }
+	  -log $(FLOW_DIR)/clock_final.log > /dev/null || tail -20 $(FLOW_DIR)/clock_final.log; \
+	test -s $@
+
+.PHONY: clock-final
+clock-final: $(FLOW_DIR)/6_final.slow.spef $(FLOW_DIR)/6_final.fast.spef
+	@CLOCK_DB=$(FLOW_DIR)/6_final.odb CLOCK_REPORT=$(FLOW_DIR)/reports/clock_final_check.rpt $(OPENROAD) \
+	  scripts/clock_report.tcl -log $(FLOW_DIR)/clock_final_check.log > /dev/null \
+	  || { tail -20 $(FLOW_DIR)/clock_final_check.log; exit 1; }
 
 # Layout picture of the final database
 $(FLOW_DIR)/reports/final.png: $(FLOW_DIR)/6_final.odb flow/final_image.tcl flow/image.tcl
@@ -216,8 +225,7 @@ SIGNOFF_OUT ?= build/signoff/blt
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, the figures that later
 # runs are held to
 SIGNOFF_FLAGS ?=
-FINAL_CHECKS = scan-flush scan-flush-bad reset-x reset-x-bad final-floorplan final-vt \
-  $(FLOW_DIR)/reports/clock_final.rpt
+FINAL_CHECKS = scan-flush scan-flush-bad reset-x reset-x-bad final-floorplan final-vt clock-final
 
 .PHONY: signoff final-floorplan final-vt
 signoff: final handoff
