@@ -218,3 +218,32 @@ and the sign-off run. Their results are kept with the runs.
      - Synthesis keeps each RTL register and its encoding (no state machine
        recoding, -keepdc on every optimization), for 2.2% more cells.
      - The sign-off ``rtl`` check on the synthesized and final netlists
+   * - R23
+     - Found by the sign-off structure and equivalence checks on the routed
+       netlist. Scan stitching moves ``scan_out[0]`` to the end of its chain
+       and leaves the port's old net, the tie that feeds 25 constant-zero
+       register inputs, under the port's name; the Verilog netlist reads
+       that name as the port, which then has two drivers, and the 25
+       registers no longer load zero.
+     - high
+     - The final stage renames every net that bears a port's name without
+       that port, and gives each port's net the port's name.
+     - Sign-off ``structure`` and ``equiv`` on the final netlist (run record
+       r10)
+   * - R24
+     - Found by the sign-off electrical check. Synthesis leaves one low tie
+       cell for all 25 constant-zero register inputs, up to 100 um apart,
+       and the resizer does not buffer a tie cell's net: 327 ps of slew at
+       SS against 320.
+     - low
+     - Each constant pin gets its own tie cell (``repair_tie_fanout``), now
+       in the ECO stage and to move to placement. Not yet in a routed run.
+     - Sign-off ``electrical``; open in ``signoff/pending`` (run record r10)
+   * - R25
+     - Found by the sign-off clock check. One register,
+       ``u_blit.u_filter_west.product_valid``, hangs on an upper tree net
+       60 um from its buffer, and its clock pin sees 121 ps of slew at TT
+       against 60.
+     - low
+     - Not fixed: the register needs a leaf of its own near it, by an ECO.
+     - Sign-off ``clocks``; open in ``signoff/pending`` (run record r10)

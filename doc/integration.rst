@@ -355,8 +355,8 @@ has only an inverted output, and each flop's ``QN`` drives the next flop's
 ``SI`` with no inverter between them, so a chain inverts when it holds an odd
 number of flops. A tester takes the lengths from the file that belongs to the
 delivered netlist, because they can move by one between placements. In the
-placed database of run r05 (8,189 flops) chains 0, 5 and 10 hold 511 flops
-and invert, and the other 13 hold 512 and do not.
+database of run r10 (8,436 flops) chains 3, 7, 11 and 15 hold 528 flops and
+do not invert, and the other 12 hold 527 and invert.
 
 ``scan_en`` is timed with a multicycle of 5 cycles, so it may change only
 while the clock is stopped, at least 5 shift-clock cycles (25 ns) after the

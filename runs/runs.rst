@@ -119,4 +119,15 @@ from synthesis, without the eight SRAMs (11,007 um2 by their Liberty).
      - -0.14
      - +1.4 ps at FF
      - 0
-     - 1,357 router markers after the initial route
+     - 1,357 router markers after the first repair iteration
+   * - :doc:`r10_spread_route`
+     - 12396a1 to c060918
+     - 2
+     - GDS and a whole sign-off run (SIGNOFF FAIL on two slew items)
+     - 53,401
+     - 6,667
+     - +7.6 (sign-off, SS)
+     - 0.00
+     - +0.24 ps at FF (sign-off)
+     - 0
+     - 0 router markers, 0 judged DRC markers

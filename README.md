@@ -6,46 +6,56 @@ buffer. It holds eight 32 x 32 tile slots in eight single-port SRAM banks
 takes pixel backend writes, and magnifies (1x to 4x), flips and converts one
 color attachment into another with bilinear filtering in two lanes, two
 destination pixels a clock. It is built as one flat ASAP7 hard macro at
-1.125 GHz. The design is not signed off: detailed routing has not finished,
-so no GDS exists and no whole sign-off run has been made.
+1.125 GHz. The design is routed to GDS and has had a whole sign-off run,
+which it does not yet pass: SIGNOFF FAIL on one clock pin's slew and two
+register inputs' slew, with every other check passed (run r10).
 
-![Placed blt, run r05](runs/images/place_r05.png)
+![Routed blt, run r10](runs/images/final_r10.png)
 
-Placed database of run r05 (commit 168bb9e): the eight banks in two mirrored
-double columns on the west and east edges, the monitor keep-out (dark red)
-left of centre, and the logic between the columns.
+Final routed database of run r10 (scripts of commit c060918): the eight
+banks in two mirrored double columns on the west and east edges, the logic
+between them, and the monitor keep-out left of centre, which only M6 and M7
+cross.
 
 ## Targets and results
 
-Figures come from run r09 (commits 610df17 to d37b55b) unless a row says
-otherwise. Timing before detailed routing uses the flow's own parasitic
-estimates, not extraction.
+Figures come from run r10: the flow from a fresh synthesis to GDS on the
+scripts of commits 12396a1 to c060918 (the RTL of commit 168bb9e), and the
+whole sign-off run on its final database (`signoff run signoff/blt.toml
+--record`, recorded in `runs/signoff.csv`). Sign-off extracts its own
+parasitics; "flow" figures come from the flow's own reports.
 
 | Target | Specification | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock | 888.8 ps at SS (0.63 V, 100 C), setup 25 ps, hold 8 ps, hold also at FF | WNS -16.5 ps, TNS -0.14 ns at global route, propagated clock; hold +1.4 ps at FF | run r09 | open: not routed |
-| SRAM clock | at least 45 ps ahead of the register mean at FF (R11) | 48.1 to 88.0 ps at FF, 82.9 to 142.4 ps at SS, after the branch stage | run r09, `scripts/clock_report.tcl` | met at placement parasitics |
-| Clock skew | registers on port paths within 5% of the period | 57.7 ps at SS, 41.3 ps at FF over all registers (run r08, same scripts) | `scripts/clock_report.tcl` | not judged by sign-off yet |
-| Scan shift | 200 MHz, 16 chains | 16 chains of 527 or 528 flops; flush and four-state reset pass on the placed netlist of r05 | `make check-floorplan`, `make scan-flush`, `make reset-x` | open on the routed netlist |
-| Size | about 50,000 cells, LANES 2 to 4 | 53,401 cells at LANES = 2 (77,052 at 4) | runs r01, r09 | closed: LANES = 2 |
-| Vt | SLVT at most 32% of cells | 4.2% of placed cells | `make check-vt`, run r09 | met at placement |
-| Outline | 1.2:1, 46% starting utilization | core 216.000 x 180.360 um (1.198:1), 45.95% | `make check-floorplan`, run r09 | frozen at RTL freeze |
-| Keep-out | 20 x 20 um hole, 2 um halo, at 40% / 55%; no cells, no M1 to M5 | hard blockage and M1 to M5 blockages, no cell inside | `make check-floorplan` | met at placement |
-| Edges | cmd, cpl, pb west; ld, st east | pins on their edges | `make check-floorplan` | met at placement |
-| Layers | signals M1 to M7, M8 and M9 power | no signal above M7; global route uses M2 to M7 | `make check-floorplan` | met at global route |
-| Static IR drop | 3% per rail, 3 mW per SRAM | not run | | open: needs the routed database |
-| Sustained workload | at least 875 permille of peak | 998 permille | `signoff --only bench` | met on RTL |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | `signoff --only mutants` | met; the four survivors are in run record b01 |
-| Coverage | 90% of lines and branches | 99.82% of lines, 99.34% of branches | `signoff --only coverage`, in CI | met on RTL |
-| Equivalence, RTL proof, structure, crossings, gatesim | sign-off checks | pass on the placed database as a stand-in | `signoff --only` on run r05's placement with the r09 synthesis | not run on a routed netlist |
-| Sign-off | SIGNOFF PASS at every level | not run on a layout | | open |
+| Core clock | 888.8 ps at SS (0.63 V, 100 C), setup 25 ps, hold 8 ps, hold also at FF | setup +7.6 ps at SS; hold +6.8 ps at SS, +3.8 ps at TT, +0.24 ps at FF, in both modes | sign-off `slack`, 36 of 36 items | met |
+| SRAM clock | at least 45 ps ahead of the register mean at FF (R11) | 40.3 to 62.9 ps at FF, 66.9 to 106.5 ps at SS; banks 0 and 4 at 44.2 and 40.3 ps | `scripts/clock_report.tcl` (`make clock-final`), extracted | open: banks 0 and 4; hold at every bank pin met in sign-off |
+| Clock skew | registers on port paths within 5% of the period | 30.3 ps at SS, 25.4 at TT, 22.5 at FF (limit 44.4); all registers 54.6 ps at SS, 45.9 at FF | sign-off `clocks`, `scripts/clock_report.tcl` | met |
+| Clock slew | 60 ps at a register clock pin at TT (sign-off) | 121.1 ps at one pin, `u_blit.u_filter_west.product_valid` | sign-off `clocks` | open: one pin |
+| Electrical | Liberty's 320 ps slew | 2 pins at 327 ps at SS, 4 at FF up to 349 ps, all on one tie net | sign-off `electrical` | open |
+| Insertion delay | none stated | register mean 329.5 ps at SS, 248.7 ps at TT, 203.0 ps at FF | sign-off `clocks` figures, `scripts/clock_report.tcl` | reported |
+| Scan shift | 200 MHz, 16 chains | 16 chains of 527 or 528 flops; flush and four-state reset pass on the final netlist, and both checks fail on their bad inputs | `make scan-flush`, `make reset-x` and their `-bad` targets | met |
+| Size | about 50,000 cells, LANES 2 to 4 | 53,401 cells after synthesis at LANES = 2 (77,052 at 4); 60,872 placed cells in the final database | runs r01, r10 | closed: LANES = 2 |
+| Vt | SLVT at most 32% of cells | 5.7% of final cells (3,482 SLVT, 54,192 LVT, 3,198 RVT) | `make final-vt` | met |
+| Outline | 1.2:1, 46% starting utilization | core 216.000 x 180.360 um (1.198:1), 45.95% at floorplan, 51.3% final | `make final-floorplan`, sign-off `placement` | frozen at RTL freeze |
+| Keep-out | 20 x 20 um hole, 2 um halo, at 40% / 55%; no cells, no M1 to M5 | hard blockage and M1 to M5 blockages, no cell or supply shape inside | `make final-floorplan`, `make handoff-check` | met |
+| Edges | cmd, cpl, pb west; ld, st east | pins on their edges | `make final-floorplan` | met |
+| Layers | signals M1 to M7, M8 and M9 power | no signal above M7; 0 router markers | sign-off `routing` | met |
+| Static IR drop | 3% per rail, 3 mW per SRAM | 1.15% (8.0 mV), fed over the block's M9 pins | sign-off `ir` | met |
+| Power | reported | 79.1 mW at the workload, 49.7 mW of it in the banks | sign-off `power` | reported |
+| DRC, LVS | kit deck clean; pins on their nets | 0 judged markers (88 of 437 windows drawn); LVS by trace, no device extraction | sign-off `drc`, `lvs` | met |
+| Sustained workload | at least 875 permille of peak | 998 permille | sign-off `bench`, `goals` | met |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%) and 18 of 20 (90.0%); the four survivors are in run record b01 | sign-off `mutants` | met |
+| Coverage | 90% of lines and branches | 99.82% of lines, 99.34% of branches | sign-off `coverage`, in CI | met |
+| Equivalence, RTL proof, structure, crossings, gatesim | sign-off checks | pass on the final netlist | sign-off | met |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF FAIL: 26 checks pass, `clocks` and `electrical` fail, each on one net | run r10 | open |
 
 ## RTL freeze
 
-The RTL is frozen at this README's commit. The RTL files have not changed
-since commit 168bb9e, and no run since then has called for a change. The
-outline that the freeze fixes, measured on the floorplan of run r09 by
-`make check-floorplan` and the database:
+The RTL is frozen at commit 7e5c28c. The RTL files have not changed since
+commit 168bb9e, and no run since then has called for a change: the misses
+that remain lie in the clock tree and the tie cells, not in the logic. The
+outline that the freeze fixes, measured on the floorplan by
+`make check-floorplan` and the database (runs r09 and r10 give the same):
 
 | Figure | Value |
 |---|---|
@@ -59,15 +69,31 @@ a reason from a report, a review or a failing test.
 
 ## Sign-off status
 
-The design is one level, with no hardened partitions, so flat timing across
-a hierarchy does not apply. No whole `signoff run` has been made, because
-detailed routing did not finish (run r09), so `signoff/pending` does not
-exist yet. The checks that need no routing were run on the placed database
-as a stand-in: coverage, gatesim, size, equiv, rtl, structure and crossings
-passed (rtl only after the synthesis change of R22), and `--early` passes in
-CI. The project's own checks (`make scan-flush`, `make reset-x`,
-`make check-floorplan`, `make check-vt`, `scripts/clock_report.tcl`,
-`make handoff-check`) each have a bad-input target that was seen to fail.
+The whole `signoff run signoff/blt.toml` ran on the routed, scanned GDS of
+run r10 in both modes (func and shift) at SS, TT and FF: SIGNOFF FAIL, with
+26 checks passed and two failed, both listed in `signoff/pending`:
+
+- `clocks`: one register clock pin, `u_blit.u_filter_west.product_valid`,
+  hangs straight on an upper tree net 60 um from its buffer and sees
+  121.1 ps of slew at TT against 60 ps.
+- `electrical`: synthesis gives every constant-zero register input one low
+  tie cell; two of its 25 loads see 327 ps of slew at SS (349 ps at FF)
+  against 320 ps. The ECO stage splits the tie net (`make final ECO=1`), but
+  its detailed route restarts from the router's first pass over the whole
+  block and did not finish inside its 30-minute limit in run r10, so the
+  default flow skips it.
+
+Not applicable in this run: `antenna` (ASAP7 has no antenna rules),
+`frozen`, `rebuilt`, `faults` (none configured), `levels` (the design is one
+level, with no hardened partitions, so flat timing across a hierarchy does
+not apply), and `record`, which wrote `runs/signoff.csv` (generated by
+`make signoff SIGNOFF_FLAGS=--record`) for later runs to be held to.
+
+The project's own checks on the final database: scan flush and four-state
+reset pass on the final netlist, `make final-floorplan`, `make final-vt` and
+`make handoff-check` pass, and each has a bad-input target that was seen to
+fail. `make clock-final` fails on banks 0 and 4 (R11), listed as a project
+row in `signoff/pending`.
 
 ## Layout of the repository
 
@@ -96,14 +122,15 @@ Icarus Verilog and KLayout, all on the build machine, and the ASAP7 kit in
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the landing checks: lock, bench, coverage and mutants, the flow through placement, the early sign-off on the placed database, the floorplan, scan and SLVT checks |
-| `make place` | synthesis to the placed database in `build/blt/` (about 9 minutes on 8 threads) |
+| `make place` | synthesis to the placed database in `build/blt/` (about 4 minutes on 8 threads, run r10) |
 | `make bench` | the ten testbench runs on the RTL through `signoff` |
 | `make mutants` | the mutant runs |
 | `make model` | the Murphi ordering models (outside CI) |
-| `make final` | the back end to GDS, SPEF at SS and FF, the clock report and a layout picture |
+| `make final` | the back end to GDS, SPEF at SS and FF, the clock report and a layout picture (about 2 hours on 8 threads, most of it detailed route); `ECO=1` adds the ECO stage |
 | `make handoff` | the hand-off views in `build/blt/handoff` |
 | `make scan-flush`, `make reset-x` | scan flush and four-state reset on the final netlist, each with a `-bad` target |
-| `make signoff` | the whole design from its sources, the sign-off command and the project's checks (hours, outside CI) |
+| `make clock-final` | skew, insertion delay and bank clock offsets at SS and FF on the final database; fails on a bank under 45 ps at FF |
+| `make signoff` | the whole design from its sources, the sign-off command and the project's checks, including `make clock-final` (about 3 hours, outside CI); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
 The test command is `bash .ci/run`.
 
@@ -112,14 +139,21 @@ The test command is `bash .ci/run`.
 Closed: the specification, interface and review table, the ordering models,
 the reference model, the RTL at full size and its freeze, the testbench with
 the workload figure, coverage and mutants in CI, the constraints, the flow
-through global route with no overflow, the clock tree with split clock gates
-and early bank branches, the scan flush and four-state reset checks, and the
-hand-off view scripts.
+from synthesis to GDS with no router marker, the clock tree with split clock
+gates and early bank branches, scan, the hand-off views, and a whole
+sign-off run on the routed GDS (run r10), whose setup, hold, IR drop, DRC,
+LVS, equivalence and RTL proof pass.
 
-Open: detailed routing does not finish within its 150-minute limit on 8
-threads (run r09, 1,357 router markers after a 74-minute initial route), so
-the ECO stage, fill, GDS, extraction, the final timing, IR drop, DRC, LVS,
-the hand-off views of the routed block and a whole sign-off run have not been
-made. `make signoff` has not completed from a clean checkout. Setup misses
-by 16.5 ps at global route, and 25 slew violations remain on the
-sequencer's prepared lane offsets.
+Open:
+
+- Sign-off fails on two items (`signoff/pending`): the clock slew at
+  `u_blit.u_filter_west.product_valid` and the slew on the low tie net.
+  Both need a small ECO; the ECO stage as it stands reroutes the whole block
+  and has not finished inside its limit (run r10).
+- Banks 0 and 4 come 44.2 and 40.3 ps ahead of the register mean at FF,
+  under the 45 ps of R11; sign-off's hold at their pins is met.
+- Hold slack at FF is +0.24 ps, with no margin left for a later change.
+- `make signoff` from a fresh clone: see run record r10 for how far it went.
+- The tie cells should be split at placement rather than by the ECO, and the
+  net renaming of the final stage belongs in the scan stitching stage; both
+  change placement, so they wait for the next full run.
