@@ -213,11 +213,11 @@ Clock and reset
 ``clk`` is the only clock. It runs at 1.125 GHz (888.8 ps at SS, 0.63 V,
 100 C) in functional mode and at 200 MHz in scan shift. The block builds its
 own tree from the ``clk`` pin. The insertion delay from the pin to the mean
-register arrival is [pending: clock-tree run] at SS and [pending] at FF, and
-the Liberty views include it. The core's tree must deliver ``clk`` to the
+register arrival is 329.5 ps at SS and 203.0 ps at FF (run r10, extracted),
+and the Liberty views include it. The core's tree must deliver ``clk`` to the
 block's pin early by that amount so that the block's registers meet the
-neighbors' registers at the mean. The SRAMs inside are clocked up to 100 ps
-ahead of the registers, which stays inside the block.
+neighbors' registers at the mean. The SRAMs inside are clocked 66.9 to 106.5 ps
+ahead of the registers at SS (run r10), which stays inside the block.
 
 ``rst_n`` is synchronous and active low, sampled on ``clk``, and is timed
 like any other input. The block has one clock domain, so a reset resets all
@@ -333,11 +333,9 @@ and the logic at the activity of the sustained workload.
    * - Figure
      - Value
    * - Power at the sustained workload
-     - [pending: sign-off run]
-   * - Worst static drop on ``VDD``
-     - [pending: sign-off run]
-   * - Worst static drop on ``VSS``
-     - [pending: sign-off run]
+     - 79.1 mW at TT, 49.7 mW of it in the banks (run r10)
+   * - Worst static drop
+     - 1.15% (8.0 mV) of the supply, fed over the M9 pins (run r10)
 
 Scan
 ----
