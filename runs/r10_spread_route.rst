@@ -200,3 +200,28 @@ The SLVT share of the final cells is 5.7% (3,482 of 60,872;
 ``make final-vt``). Scan flush, four-state reset, the floorplan check and
 the hand-off check passed on the final database, and their bad-input
 targets failed as they must.
+
+Rebuild from a fresh clone
+--------------------------
+
+A fresh clone, with its build folder empty, ran synthesis to global route at
+commit 12396a1. Its global-route database placed every one of its 66,305
+instances where run r10's did, with the same master and orientation.
+``make signoff`` was started in that clone after pulling commit ee7d940,
+which rebuilt nothing before detailed route. While it ran, the clone was
+pulled up to d825562 for the fill, final-netlist and clock-report fixes
+above. Its detailed route took 4,912 s and also ended with 0 markers.
+The first ``make signoff`` stopped at the old clock-report rule, which
+deleted the report on the R11 miss. A second ``make signoff`` at d825562
+rebuilt nothing before that report and ran to the end.
+
+The clone's final DEF equals run r10's line for line, apart from its header
+date. Its Verilog netlist is identical. Its GDS differs only in the date
+stamps of the library record and the 150 structure records. Its sign-off
+run gave ``SIGNOFF OPEN``: 27 checks passed, among them ``record``, whose 16
+figures lie within 2% of ``runs/signoff.csv``. ``clocks`` and ``electrical``
+are open on their ``signoff/pending`` rows. The project's checks behind
+it passed: scan flush and four-state reset, with their bad-input targets
+failing as they must, ``final-floorplan`` and ``final-vt``. The exception
+was ``clock-final``, which failed on banks 0 and 4 as in run r10, so
+``make signoff`` ended with exit status 2.
