@@ -14,14 +14,13 @@ register inputs' slew, with every other check passed (run r10).
 
 Final routed database of run r10 (scripts of commit c060918): the eight
 banks in two mirrored double columns on the west and east edges, the logic
-between them, and the monitor keep-out left of centre, which only M6 and M7
-cross.
+between them, and the monitor keep-out left of centre, which only signals on
+M6 and M7 and the supply grid above M5 cross.
 
 ## Targets and results
 
 Figures come from run r10: the flow from a fresh synthesis to GDS on the
-scripts of commits 12396a1 to c060918 (the RTL of commit 168bb9e; README
-figures checked at this README's commit), and the
+scripts of commits 12396a1 to c060918 (the RTL of commit 168bb9e), and the
 whole sign-off run on its final database (`signoff run signoff/blt.toml
 --record`, recorded in `runs/signoff.csv`). Sign-off extracts its own
 parasitics; "flow" figures come from the flow's own reports.
