@@ -225,7 +225,7 @@ SIGNOFF_OUT ?= build/signoff/blt
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, the figures that later
 # runs are held to
 SIGNOFF_FLAGS ?=
-FINAL_CHECKS = scan-flush scan-flush-bad reset-x reset-x-bad final-floorplan final-vt clock-final
+FINAL_CHECKS = scan-flush scan-flush-bad reset-x reset-x-bad final-floorplan final-vt clock-final shift-timing shift-timing-bad
 
 .PHONY: signoff final-floorplan final-vt
 signoff: final handoff
@@ -241,6 +241,29 @@ final-floorplan: $(FLOW_DIR)/6_final.odb
 
 final-vt: $(FLOW_DIR)/6_final.odb
 	CHECK_DB=$< $(OPENROAD) scripts/vt_share.tcl
+
+# Every scan input and scan output timed for setup and hold in sign-off's
+# shift mode at SS and FF, each path starting where the chain list says
+.PHONY: shift-timing shift-timing-bad
+shift-timing: $(NETLIST)
+	python3 scripts/shift_timing.py $(SIGNOFF_OUT) $(NETLIST) --chains $(SCAN_CHAINS)
+
+# The same check on a copy of the FF timing without one scan input's hold row
+SHIFT_BAD_DIR = $(FLOW_DIR)/shift_timing_bad
+shift-timing-bad: $(NETLIST)
+	@rm -rf $(SHIFT_BAD_DIR)
+	@mkdir -p $(SHIFT_BAD_DIR)/timing/shift/SS $(SHIFT_BAD_DIR)/timing/shift/FF
+	@ln -s $(abspath $(SIGNOFF_OUT))/timing/shift/SS/sta.tsv $(SHIFT_BAD_DIR)/timing/shift/SS/sta.tsv
+	@awk -F'\t' -v removed=$(SHIFT_BAD_DIR)/removed.txt \
+	  '!done && $$1 == "slack" && $$2 == "min" && $$6 ~ /\/SI$$/ {done = 1; print $$6 > removed; next} {print}' \
+	  $(SIGNOFF_OUT)/timing/shift/FF/sta.tsv > $(SHIFT_BAD_DIR)/timing/shift/FF/sta.tsv
+	@test -s $(SHIFT_BAD_DIR)/removed.txt
+	@if python3 scripts/shift_timing.py $(SHIFT_BAD_DIR) $(NETLIST) --chains $(SCAN_CHAINS) \
+	    > $(SHIFT_BAD_DIR)/shift_timing.log; then \
+	  echo "shift_timing accepted a scan input without its hold check"; exit 1; \
+	fi
+	@grep -F "FAIL shift_timing: FF: $$(cat $(SHIFT_BAD_DIR)/removed.txt): no hold check" $(SHIFT_BAD_DIR)/shift_timing.log
+	@echo "shift_timing rejected the scan input without its hold check, as it must"
 
 # Ordering models, outside CI (Debian package rumur)
 MODEL_DIR := build/model
