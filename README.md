@@ -100,8 +100,12 @@ among them `record` against `runs/signoff.csv`, and `clocks` and
 The project's own checks on the final database: scan flush and four-state
 reset pass on the final netlist, `make final-floorplan`, `make final-vt` and
 `make handoff-check` pass, and each has a bad-input target that was seen to
-fail. `make clock-final` fails on banks 0 and 4 (R11), listed as a project
-row in `signoff/pending`.
+fail. `make shift-timing`, on the sign-off outputs for run r10's layout,
+finds all 8,436 scan flop inputs and the 16 scan outputs timed for setup
+and hold in the shift mode at SS and FF, each path starting at the flop
+ahead in its chain. The worst hold slack on a scan input there is +7.9 ps at
+SS and +0.24 ps at FF. `make clock-final` fails on banks 0 and 4 (R11),
+listed as a project row in `signoff/pending`.
 
 ## Layout of the repository
 
@@ -112,7 +116,7 @@ row in `signoff/pending`.
 | `model/` | the SRAM simulation model and the two Murphi ordering models |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | Yosys and OpenROAD scripts, one a stage, and their settings |
-| `scripts/` | the project's own checks (floorplan and scan, SLVT share, clock report, scan flush, four-state reset, hand-off views) |
+| `scripts/` | the project's own checks (floorplan and scan, SLVT share, clock report, scan flush, four-state reset, shift timing, hand-off views) |
 | `signoff/` | the sign-off configuration and the specification's limits |
 | `doc/` | specification, interface, design review, ordering models, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -137,6 +141,7 @@ Icarus Verilog and KLayout, all on the build machine, and the ASAP7 kit in
 | `make final` | the back end to GDS, SPEF at SS and FF, the clock report and a layout picture (about 2 hours on 8 threads, most of it detailed route); `ECO=1` adds the ECO stage |
 | `make handoff` | the hand-off views in `build/blt/handoff` |
 | `make scan-flush`, `make reset-x` | scan flush and four-state reset on the final netlist, each with a `-bad` target |
+| `make shift-timing` | every scan input and scan output timed in sign-off's shift mode at SS and FF, with a `-bad` target |
 | `make clock-final` | skew, insertion delay and bank clock offsets at SS and FF on the final database; fails on a bank under 45 ps at FF |
 | `make signoff` | the whole design from its sources, the sign-off command and the project's checks, including `make clock-final` (about 3 hours, outside CI); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
