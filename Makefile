@@ -70,7 +70,8 @@ place: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/reports/place.png
 check-floorplan: $(FLOW_DIR)/3_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl -log $(FLOW_DIR)/check_floorplan.log
 
-# The same check must reject a database in which one bank is flipped
+# The same check must reject a database in which one bank is flipped, the
+# die is 2.16 um wider and the keep-out 4 um further east
 define flip_bank
 set block [ord::get_db_block]
 foreach inst [$$block getInsts] {
@@ -78,6 +79,17 @@ foreach inst [$$block getInsts] {
     $$inst setPlacementStatus PLACED
     $$inst setOrient R0
     $$inst setPlacementStatus FIRM
+  }
+}
+set dbu [$$block getDbUnitsPerMicron]
+set die [$$block getDieArea]
+$$block setDieArea [odb::new_Rect 0 0 [expr {[$$die xMax] + round(2.16 * $$dbu)}] [$$die yMax]]
+foreach blockage [$$block getBlockages] {
+  set box [$$blockage getBBox]
+  if {![$$blockage isSoft]} {
+    set shift [expr {round(4.0 * $$dbu)}]
+    odb::dbBlockage_create $$block [expr {[$$box xMin] + $$shift}] [$$box yMin] [expr {[$$box xMax] + $$shift}] [$$box yMax]
+    odb::dbBlockage_destroy $$blockage
   }
 }
 write_db $(FLOW_DIR)/check_flipped.odb
@@ -90,10 +102,14 @@ check-floorplan-bad: $(FLOW_DIR)/3_place.odb
 	@$(OPENROAD) $(FLOW_DIR)/flip_bank.tcl > /dev/null
 	@if CHECK_DB=$(FLOW_DIR)/check_flipped.odb $(OPENROAD) scripts/check_floorplan.tcl \
 	    -log $(FLOW_DIR)/check_floorplan_bad.log > /dev/null; then \
-	  echo "check_floorplan accepted a database with bank 5 flipped"; exit 1; \
+	  echo "check_floorplan accepted a database with bank 5 flipped, a wider die and a moved keep-out"; exit 1; \
 	fi
 	@grep "^FAIL" $(FLOW_DIR)/check_floorplan_bad.log
-	@echo "check_floorplan rejected the flipped bank, as it must"
+	@for item in aspect keepout_placement bank; do \
+	  grep -q "^FAIL $$item" $(FLOW_DIR)/check_floorplan_bad.log \
+	    || { echo "check_floorplan did not report $$item on the bad database"; exit 1; }; \
+	done
+	@echo "check_floorplan rejected the flipped bank, the die and the keep-out, as it must"
 
 # CI: the flow through placement, then the floorplan check and its negative case
 flow-ci: check-floorplan check-floorplan-bad
@@ -130,8 +146,15 @@ $(FLOW_DIR)/4_1_tree.odb: $(FLOW_DIR)/3_place.odb flow/cts.tcl $(FLOW_SETTINGS)
 $(FLOW_DIR)/4_2_sram_clock.odb: $(FLOW_DIR)/4_1_tree.odb flow/sram_clock.tcl
 	$(call backend_stage,flow/sram_clock.tcl,sram_clock)
 
-$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_2_sram_clock.odb flow/cts_repair.tcl $(CONSTRAINTS)
+# The stage fails when a register clock pin's slew is over the 60 ps that
+# sign-off allows at TT; SS is reported beside it
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_2_sram_clock.odb flow/cts_repair.tcl scripts/clock_slew.tcl $(CONSTRAINTS)
 	$(call backend_stage,flow/cts_repair.tcl,cts_repair)
+	@CLOCK_DB=$@ CLOCK_CORNER=SS $(OPENROAD) scripts/clock_slew.tcl -log $(FLOW_DIR)/clock_slew_ss.log > /dev/null \
+	  || { tail -8 $(FLOW_DIR)/clock_slew_ss.log; exit 1; }
+	@CLOCK_DB=$@ CLOCK_CORNER=TT CLOCK_SLEW_LIMIT=60 $(OPENROAD) scripts/clock_slew.tcl -log $(FLOW_DIR)/clock_slew_tt.log > /dev/null \
+	  || { tail -8 $(FLOW_DIR)/clock_slew_tt.log; exit 1; }
+	@grep -h -A5 "^Register clock pins" $(FLOW_DIR)/clock_slew_ss.log $(FLOW_DIR)/clock_slew_tt.log
 
 $(FLOW_DIR)/reports/clock_cts.rpt: $(FLOW_DIR)/4_cts.odb scripts/clock_report.tcl
 	@CLOCK_DB=$(FLOW_DIR)/4_cts.odb CLOCK_REPORT=$@ $(OPENROAD) scripts/clock_report.tcl \

@@ -180,17 +180,24 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L}
 
+# A register that the tree builder leaves on an upper tree net gets a leaf
+# buffer of its own (flow/cts.tcl)
+set clock_leaf_buffer BUFx4_ASAP7_75t_L
+
 # Bank clock branches. Each bank's clock pin must be at least 45 ps ahead of
 # the register mean at FF, because the bank's typical view applies its 50 ps
-# input hold at every corner. The branches aim 8 ps beyond that, since the
-# tree's mean moves by a few ps once repair and legalization are done. The far
+# input hold at every corner. The branches aim 13 ps beyond that, since the
+# tree's mean and the branches move by up to 5 ps once repair, legalization
+# and extraction are done (run r10), and the tap choice is coarse. The stage
+# fails when a bank is under 50 ps before routing. The far
 # banks lie about 250 um from the clock port, so their branches need
 # repeaters, spaced for the root buffer driving M5, and the register tree gets
 # a common delay at its root until even those branches come early enough.
 set sram_branch_buffer BUFx4_ASAP7_75t_L
 set sram_branch_spacing 90.0
-set sram_clock_target 53.0
+set sram_clock_target 58.0
 set sram_clock_minimum 45.0
+set sram_clock_floor 50.0
 
 # Timing repair after the tree, in ps. Setup repair works on the worst
 # endpoint and stops, since most failing endpoints share their logic.

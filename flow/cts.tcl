@@ -107,6 +107,64 @@ repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# Leaf buffers
+#
+# The builder can hang a register straight on an upper tree net, one that
+# branches to two or more tree buffers or clock gates. Such a net spans a
+# large part of the block, and one register 60 um from its driver saw 121 ps
+# of clock slew at TT (run r10). Every register on a net of that kind gets a
+# leaf buffer beside it, one for each group of registers, which also puts it
+# one stage later, nearer its peers below the buffers. Leaf nets that drive
+# one delay buffer besides their registers are left as they are.
+set leaf_master [[ord::get_db] findMaster $clock_leaf_buffer]
+set leaf_buffers 0
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set tree_cells 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[regexp {^(BUF|INV|ICG)} [$master getName]]} {
+      incr tree_cells
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend registers $iterm
+    }
+  }
+  if {$tree_cells < 2 || ![llength $registers]} {
+    continue
+  }
+  foreach group [split_by_location $registers $clock_gate_sinks] {
+    set centers [lmap iterm $group {iterm_center $iterm}]
+    set x [expr {round([tcl::mathop::+ {*}[lmap center $centers {lindex $center 0}]] / [llength $group])}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap center $centers {lindex $center 1}]] / [llength $group])}]
+    set buffer [odb::dbInst_create $block $leaf_master clock_leaf_buffer$leaf_buffers]
+    set leaf_net [odb::dbNet_create $block clock_leaf_net$leaf_buffers]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr leaf_buffers
+    incr moved [llength $group]
+  }
+}
+puts "Leaf buffers: $leaf_buffers for $moved registers on upper tree nets"
+global_connect
+detailed_placement
 estimate_parasitics -placement
 
 # Rising arrival at a pin in ps, or empty. An incremental update of the

@@ -25,35 +25,48 @@ foreach inst [$block getInsts] {
   }
 }
 
-set utilization 0.46
-set aspect 1.2
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set target_width [expr {sqrt($core_area * $aspect)}]
-set target_height [expr {$target_width / $aspect}]
-
 # Rows are 0.27 um and the M4 tracks 0.048 um, which repeat together every
 # 2.16 um. An unflipped macro's pins are on track at multiples of 2.16 um and a
 # flipped one's 1.08 um above, so the core starts 1.08 um above a multiple and
-# its height is chosen so that the top macros also end within a row of the top.
+# its height is a multiple plus 1.08 um, so that the top macros also end
+# within a row of the top. The die, which the abstract gives as the block's
+# size, is 1.2:1. With the margins below, every such height gives a core width
+# on the 0.216 um grid of four sites, so the ratio is exact, and the height is
+# the one whose core comes nearest 46% utilization.
+set utilization 0.46
+set aspect 1.2
 set row_height 0.27
 set site_width 0.054
 set track_period 2.16
 set margin_x $track_period
 set margin_y [expr {$track_period * 1.5}]
-set height [expr {round(($target_height - $track_period / 2) / $track_period) * $track_period + $track_period / 2}]
-set width [expr {round($target_width / ($site_width * 4)) * $site_width * 4}]
+set used_area [expr {$cell_area + $macro_area}]
+set best ""
+for {set periods 60} {$periods <= 120} {incr periods} {
+  set height [expr {$periods * $track_period + $track_period / 2}]
+  set die_height [expr {$height + 2 * $margin_y}]
+  set width [expr {round(($aspect * $die_height - 2 * $margin_x) / ($site_width * 4)) * $site_width * 4}]
+  set miss [expr {abs($used_area / ($width * $height) - $utilization)}]
+  if {$best eq "" || $miss < [lindex $best 0]} {
+    set best [list $miss $width $height]
+  }
+}
+lassign $best - width height
 
 set core_x0 $margin_x
 set core_y0 $margin_y
 set core_x1 [expr {$core_x0 + $width}]
 set core_y1 [expr {$core_y0 + $height}]
+set die_x1 [expr {$core_x1 + $margin_x}]
+set die_y1 [expr {$core_y1 + $margin_y}]
 initialize_floorplan -site $site \
-  -die_area [list 0 0 [expr {$core_x1 + $margin_x}] [expr {$core_y1 + $margin_y}]] \
+  -die_area [list 0 0 $die_x1 $die_y1] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 source $platform/openRoad/make_tracks.tcl
 
-puts [format "Outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
-  $cell_area $macro_area $width $height [expr {100 * ($cell_area + $macro_area) / ($width * $height)}]]
+puts [format "Outline: cells %.0f um2, macros %.0f um2, die %.3f x %.3f um (%.4f:1, %.1f um2), core %.3f x %.3f um, utilization %.2f%%" \
+  $cell_area $macro_area $die_x1 $die_y1 [expr {$die_x1 / $die_y1}] [expr {$die_x1 * $die_y1}] \
+  $width $height [expr {100 * $used_area / ($width * $height)}]]
 
 # Tile-memory banks
 #
@@ -144,8 +157,8 @@ foreach inst $macros {
 # Monitor keep-out: the 20 um hole and its 2 um halo take no cells and no
 # wires on M1 to M5
 set keepout_size 24.0
-set keepout_x [expr {$core_x0 + 0.40 * $width - $keepout_size / 2}]
-set keepout_y [expr {$core_y0 + 0.55 * $height - $keepout_size / 2}]
+set keepout_x [expr {0.40 * $die_x1 - $keepout_size / 2}]
+set keepout_y [expr {0.55 * $die_y1 - $keepout_size / 2}]
 set keepout [list [to_dbu $keepout_x] [to_dbu $keepout_y] \
   [to_dbu [expr {$keepout_x + $keepout_size}]] [to_dbu [expr {$keepout_y + $keepout_size}]]]
 odb::dbBlockage_create $block {*}$keepout
@@ -190,6 +203,21 @@ tapcell -distance 25 \
   -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo \
   -halo_width_y $halo
+
+# Synthesis leaves one low and one high tie cell for the whole block, and
+# the resizer never buffers a tie net, so each constant pin gets a tie cell of
+# its own here, which global placement then puts beside it
+foreach tie_pin {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+  repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */$tie_pin] 0]
+}
+
+# The new ties are set down beside their loads, which are not placed yet, so
+# they are left unplaced for global placement like every other cell
+foreach inst [$block getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus NONE
+  }
+}
 
 # Pins
 #

@@ -65,6 +65,25 @@ report_to $reports/place_design.rpt {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
+# Tie cells and their largest fanout
+set ties 0
+set tie_fanout 0
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr ties
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set tie_fanout [expr {max($tie_fanout, [llength [[$iterm getNet] getITerms]] - 1)}]
+    }
+  }
+}
+set stream [open $reports/place_design.rpt a]
+puts $stream "\nTie cells: $ties, largest fanout $tie_fanout"
+close $stream
+puts "Tie cells: $ties, largest fanout $tie_fanout"
+
 # Channel use: cell area over row area between each outer and inner column,
 # taps left out
 set columns {}

@@ -310,16 +310,16 @@ foreach output [ungated_tree_nets $root_net] {
   }
 }
 
-set rounds 4
+set rounds 8
 set goal [expr {[mean_clock_arrival clk fast] - $sram_clock_target}]
 puts [format "Bank branches: %d tap pins, arrival goal %.1f ps at FF" [dict size $taps] $goal]
 
 # Each round moves every unsettled branch to the untried tap that its
 # corrected estimate puts closest to the goal, then times all eight at once.
 # A branch's correction is its last measured miss against the estimate. A
-# late arrival counts twice as much as an early one, because legalization
-# and repair still move the banks' clocks by a few ps and only the late side
-# can break the 45 ps.
+# late arrival counts four times as much as an early one, because
+# legalization, repair and extraction still move the banks' clocks by up to
+# 5 ps (run r10) and only the late side can break the 45 ps.
 for {set round 1} {$round <= $rounds} {incr round} {
   set moved {}
   dict for {bank branch} $branches {
@@ -359,7 +359,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
     puts [format "  round %d: %s beside %s: %.1f ps at FF, estimate %.1f" $round [$bank getName] $tap $measured $estimate]
     dict set branches $bank correction [expr {$measured - $estimate}]
-    set miss [expr {$measured > $goal ? 2.0 * ($measured - $goal) : $goal - $measured}]
+    set miss [expr {$measured > $goal ? 4.0 * ($measured - $goal) : $goal - $measured}]
     set best [dict get $branches $bank best]
     if {$best eq "" || $miss < [lindex $best 0]} {
       dict set branches $bank best [list $miss $tap_net $tap_location]
@@ -387,15 +387,19 @@ estimate_parasitics -placement
 set mean_slow [mean_clock_arrival clk slow]
 set mean_fast [mean_clock_arrival clk fast]
 puts [format "Register mean arrival: %.1f ps at SS, %.1f ps at FF" $mean_slow $mean_fast]
+set late_banks {}
 dict for {bank branch} $branches {
   set pin [pin_name [$bank findITerm clk]]
   set tap [[[dict get $branch tap_buffer] findITerm A] getNet]
   set early [expr {$mean_fast - [clock_arrival $pin fast]}]
   puts [format "%s: tap %s, %.1f ps early at SS, %.1f ps early at FF" [$bank getName] [$tap getName] \
     [expr {$mean_slow - [clock_arrival $pin slow]}] $early]
-  if {$early < $sram_clock_minimum} {
-    utl::warn FLW 25 "[$bank getName] is only [format %.1f $early] ps early at FF"
+  if {$early < $sram_clock_floor} {
+    lappend late_banks [$bank getName]
   }
+}
+if {[llength $late_banks]} {
+  utl::error FLW 25 "Under $sram_clock_floor ps early at FF before routing: $late_banks"
 }
 
 write_db $build_dir/4_2_sram_clock.odb

@@ -54,14 +54,19 @@ set floorplan_core [$floorplan_block getCoreArea]
 set utilization [expr {100 * $used / (double([$floorplan_core dx]) * [$floorplan_core dy])}]
 result utilization [expr {abs($utilization - 46.0) <= 0.5}] [format "%.2f%% at floorplan (46 +- 0.5)" $utilization]
 
-# Aspect ratio 1.2:1 within 1%
-set aspect [expr {$core_width / $core_height}]
-result aspect [expr {abs($aspect - 1.2) <= 0.012}] [format "core %.2f x %.2f um, %.3f:1" $core_width $core_height $aspect]
+# Aspect ratio 1.2:1 of the die, which is the outline the abstract gives,
+# within 0.1% (the die is rounded to whole rows and tracks)
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+set aspect [expr {$die_width / $die_height}]
+result aspect [expr {abs($aspect - 1.2) <= 0.0012}] \
+  [format "die %.3f x %.3f um, %.4f:1 (core %.3f x %.3f um)" $die_width $die_height $aspect $core_width $core_height]
 
-# Monitor keep-out: a 24 um square blockage centered at 40% and 55% of the core,
-# with no cell inside and a routing blockage on each of M1 to M5
-set keepout_x [expr {[$core xMin] + 0.40 * [$core dx]}]
-set keepout_y [expr {[$core yMin] + 0.55 * [$core dy]}]
+# Monitor keep-out: a 24 um square hard blockage centered at 40% of the die's
+# width and 55% of its height, with no cell inside and a routing blockage on
+# each of M1 to M5
+set keepout_x [expr {[$die xMin] + 0.40 * [$die dx]}]
+set keepout_y [expr {[$die yMin] + 0.55 * [$die dy]}]
 set half [expr {12.0 * $dbu}]
 set kx0 [expr {$keepout_x - $half}]
 set ky0 [expr {$keepout_y - $half}]
@@ -70,15 +75,22 @@ set ky1 [expr {$keepout_y + $half}]
 set tolerance [expr {0.01 * $dbu}]
 
 set found 0
+set centers {}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  if {![$blockage isSoft] && [$box xMin] <= $kx0 + $tolerance && [$box yMin] <= $ky0 + $tolerance &&
-      [$box xMax] >= $kx1 - $tolerance && [$box yMax] >= $ky1 - $tolerance} {
+  if {[$blockage isSoft] || ![overlaps $box $kx0 $ky0 $kx1 $ky1]} {
+    continue
+  }
+  set center_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set center_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  lappend centers [format "%.3f %.3f" [microns $center_x] [microns $center_y]]
+  if {abs($center_x - $keepout_x) <= $tolerance && abs($center_y - $keepout_y) <= $tolerance &&
+      abs([$box getDX] - 2 * $half) <= $tolerance && abs([$box getDY] - 2 * $half) <= $tolerance} {
     set found 1
   }
 }
-result keepout_placement $found [format "hard blockage over %.2f %.2f to %.2f %.2f" \
-  [microns $kx0] [microns $ky0] [microns $kx1] [microns $ky1]]
+result keepout_placement $found [format "24 um hard blockage centered at %.3f %.3f wanted, found centers {%s}" \
+  [microns $keepout_x] [microns $keepout_y] [join $centers ", "]]
 
 set inside {}
 foreach inst [$block getInsts] {
