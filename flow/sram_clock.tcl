@@ -214,7 +214,7 @@ foreach bank $banks {
   [$pin_buffer findITerm A] connect $branch_net
   dict set branches $bank [dict create name $name tap_buffer $tap_buffer \
     location [iterm_center [$pin_buffer findITerm A]] tap "" repeaters {} \
-    tried {} correction 0.0 best "" settled 0]
+    tap_name "" tap_place {} estimate 0.0 correction 0.0 settled 0 best ""]
 }
 
 proc attach_branch {bank tap tap_location} {
@@ -311,24 +311,27 @@ foreach output [ungated_tree_nets $root_net] {
 }
 
 set rounds 8
-set goal [expr {[mean_clock_arrival clk fast] - $sram_clock_target}]
-puts [format "Bank branches: %d tap pins, arrival goal %.1f ps at FF" [dict size $taps] $goal]
+puts [format "Bank branches: %d tap pins" [dict size $taps]]
 
-# Each round moves every unsettled branch to the untried tap that its
-# corrected estimate puts closest to the goal, then times all eight at once.
-# A branch's correction is its last measured miss against the estimate. A
-# late arrival counts four times as much as an early one, because
-# legalization, repair and extraction still move the banks' clocks by up to
-# 5 ps (run r10) and only the late side can break the 45 ps.
+# Each round moves every unsettled branch to the tap that its corrected
+# estimate puts closest to the goal, then times all eight. The goal follows
+# the register mean, which falls by about 10 ps as the branches leave the
+# clock port's net for the tree (run r11). A branch's correction is its last
+# measured miss against the estimate. A late arrival counts four times as
+# much as an early one, because legalization, repair and extraction still
+# move the banks' clocks by up to 5 ps (run r10) and only the late side can
+# break the 45 ps. A branch settles within 3 ps of the goal, and comes back
+# into play when a later round moves it away.
 for {set round 1} {$round <= $rounds} {incr round} {
-  set moved {}
+  set goal [expr {[mean_clock_arrival clk fast] - $sram_clock_target}]
+  set moved 0
   dict for {bank branch} $branches {
     if {[dict get $branch settled]} {
       continue
     }
     set choice ""
     dict for {tap entry} $taps {
-      if {$tap in [dict get $branch tried]} {
+      if {$tap eq [dict get $branch tap_name]} {
         continue
       }
       lassign $entry tap_net tap_fast tap_location
@@ -338,43 +341,43 @@ for {set round 1} {$round <= $rounds} {incr round} {
         set choice [list $miss $tap $estimate $tap_net $tap_location]
       }
     }
-    if {$choice eq ""} {
-      dict set branches $bank settled 1
-      continue
-    }
     lassign $choice - tap estimate tap_net tap_location
-    dict lappend branches $bank tried $tap
     attach_branch $bank $tap_net $tap_location
-    lappend moved [list $bank $tap $estimate $tap_net $tap_location]
+    dict set branches $bank tap_name $tap
+    dict set branches $bank tap_place [list $tap_net $tap_location]
+    dict set branches $bank estimate $estimate
+    incr moved
   }
-  if {![llength $moved]} {
+  if {!$moved} {
     break
   }
 
-  foreach entry $moved {
-    lassign $entry bank tap estimate tap_net tap_location
+  set goal [expr {[mean_clock_arrival clk fast] - $sram_clock_target}]
+  dict for {bank branch} $branches {
     set measured [clock_arrival [pin_name [$bank findITerm clk]] fast]
     if {$measured eq ""} {
-      utl::error FLW 22 "No clock arrival at [$bank getName]/clk from $tap"
+      utl::error FLW 22 "No clock arrival at [$bank getName]/clk from [dict get $branch tap_name]"
     }
-    puts [format "  round %d: %s beside %s: %.1f ps at FF, estimate %.1f" $round [$bank getName] $tap $measured $estimate]
-    dict set branches $bank correction [expr {$measured - $estimate}]
+    if {![dict get $branch settled]} {
+      dict set branches $bank correction [expr {$measured - [dict get $branch estimate]}]
+    }
     set miss [expr {$measured > $goal ? 4.0 * ($measured - $goal) : $goal - $measured}]
+    dict set branches $bank settled [expr {$miss < 3.0}]
     set best [dict get $branches $bank best]
     if {$best eq "" || $miss < [lindex $best 0]} {
-      dict set branches $bank best [list $miss $tap_net $tap_location]
+      dict set branches $bank best [list $miss [dict get $branch tap_name] {*}[dict get $branch tap_place]]
     }
-    if {$miss < 3.0} {
-      dict set branches $bank settled 1
-    }
+    puts [format "  round %d: %s beside %s: %.1f ps at FF against a goal of %.1f" $round [$bank getName] \
+      [dict get $branch tap_name] $measured $goal]
   }
 }
 
-# Each branch back on its best tap
+# A branch that never settled goes back to the tap of its smallest miss
 dict for {bank branch} $branches {
-  lassign [dict get $branch best] - tap tap_location
-  if {[list $tap $tap_location] ne [dict get $branch tap]} {
-    attach_branch $bank $tap $tap_location
+  if {![dict get $branch settled]} {
+    lassign [dict get $branch best] - tap tap_net tap_location
+    attach_branch $bank $tap_net $tap_location
+    dict set branches $bank tap_name $tap
   }
 }
 
