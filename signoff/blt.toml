@@ -29,3 +29,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained by location after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["cpl_token[3]", "cpl_token[2]"]
+reason = "token status codes are 0 to 3, so the two upper status bits of cpl_token are tied low"
