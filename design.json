@@ -60,6 +60,8 @@
       "+test=errors",
       "+test=reset",
       "+test=backpressure",
+      "+test=independence",
+      "+test=dropped",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]
