@@ -7,8 +7,10 @@ plan step by step (area and pins against the floorplan, timing budgets across
 corners, the clock and power plans, and the block's own hazards), recomputed
 its budgets and kept only faults that a failing case shows. Rows R1 to R11 come
 from that review. Rows R12 to R17 come from a second review of the plan, which
-worked cases of command ordering, resets and the pixel backend. Every fix is
-now part of the specification.
+worked cases of command ordering, resets and the pixel backend. Rows D1 to D3
+come from a review of the built specification and interface, which worked
+cases through them from the requirements alone. Every fix is now part of the
+specification.
 
 The last column names the run that covers each case. The bench runs are
 ``+test=NAME`` runs of the top-level testbench, the models run under
@@ -247,3 +249,65 @@ and the sign-off run. Their results are kept with the runs.
      - low
      - Not fixed: the register needs a leaf of its own near it, by an ECO.
      - Sign-off ``clocks``; open in ``signoff/pending`` (run record r10)
+   * - R26
+     - Found in synthesis. 27 registers had a constant D input, all on one
+       tie cell: the upper two token status bits in the tracker's resolve
+       stage, lane 0's source offset (21 bits) and bit 0 of the group step
+       in the sequencer's prepared job, bit 0 of its group count, and bit 0
+       of the two tap rows, which are always even and odd.
+     - low
+     - Each field is narrowed at its cause. Token status is two bits
+       inside the block and ``cpl_token[3:2]`` are tied low at the port. The
+       prepared and walk stages keep one lane step and derive the group step
+       and lane offsets from it, the group count comes from the destination
+       format, and tap rows keep bits 5 to 1.
+     - Synthesis lists no register with a tied D input, and the sign-off
+       structure check allows the two constant token bits by name
+   * - D1
+     - An entry could start only when no older backend write was pending
+       anywhere, and each unit started its commands strictly in command
+       order, while the interface promised that a command waits only for
+       older commands on its own locations. With a STORE of attachment 0 held
+       by ``st_ready`` low, a LOAD into attachment 0 waits, and a LOAD into
+       attachment 2 behind it was not requested until the STORE ended. A
+       backend write held behind a blit of its attachment also stopped a
+       later blit of another attachment.
+     - high
+     - A pending backend write holds only its own ``{slot, half}``. The
+       backend reports its location, and a command waits for it only if it
+       uses that location. Each unit starts the oldest of its commands that
+       may start, from a pick registered a cycle ahead. Lookbacks and the
+       ring pointer stay fixed at registration and tokens stay in command
+       order. Load requests and stores leave in start order, which the
+       interface now states, together with the one case where registration
+       still waits for a backend write.
+     - ``+test=independence`` (a LOAD of attachment 2 and a BLIT of 2 into
+       3 past a held STORE of attachment 0, and backend fills beside blits,
+       whose ``fill_permille`` is a listed miss at 838 against 875), the
+       message model under ``make model``
+   * - D2
+     - The writer's turn passed to a backend write whenever one was offered,
+       but a dropped write (attachment not below ``A``, or RGB565 words 4 to
+       7) is never granted, so the turn never came back. 256 dropped writes,
+       one a cycle, during a LOAD held ``ld_ready`` low for 256 cycles
+       against the interface's 4 (48 with a blit).
+     - medium
+     - A backend write that is offered in its turn and then dropped or held
+       hands the turn back as if it had been granted. A dropped write is
+       also translated as soon as it is due.
+     - ``+test=dropped`` (the 4 and 48 cycle bounds), the pipeline model
+       with dropped writes offered in any cycle, which fails under the old
+       turn rule
+   * - D3
+     - At two lanes an RGB565 word whose merge read is split from its first
+       group (``x0 = 1``, ``v0 = 4.0``, ``du = dv = 1.0``) is written exactly
+       13 cycles after the merge read, but the specification offered the
+       spare cycles to a register on the side-to-center wire (F1W to F2a).
+       With that register the word is written after 14.
+     - low
+     - The specification allows no register on F1W to F2a at two lanes and
+       gives 13 cycles for RGB565 with a split merge read. The RTL had no
+       such register.
+     - ``+test=geometry`` (the write queue's grant-to-write assertion on
+       RGB565 words with a split merge read), the pipeline model's write
+       limit

@@ -15,7 +15,8 @@ Ports
 
 Every input is captured by a register, with at most the enable and select
 logic of that register in front of it, and every output comes straight from a
-register. No combinational path runs from an input port to an output port.
+register, except ``cpl_token[3:2]``, which are tied low. No combinational path
+runs from an input port to an output port.
 All ports belong to the one clock ``clk``.
 
 .. list-table::
@@ -433,7 +434,8 @@ Tokens
 ------
 
 Every packet, malformed or not, returns exactly one token, and tokens leave in
-command order. ``cpl_token`` is ``{tag, status}``.
+command order. ``cpl_token`` is ``{tag, status}``. The status codes are 0 to
+3, so the upper two status bits are always 0.
 
 .. list-table::
    :header-rows: 1
@@ -464,10 +466,11 @@ Ordering
 
 Commands are ordered by the transfer of their last beat. A pixel backend write
 is ordered by its own transfer, and before a command whose last beat moves in
-the same cycle. Tile memory and every port then behave exactly as if each
+the same cycle. Tile memory and the tokens then behave exactly as if each
 command and each pixel backend write took effect whole and alone, in that
-order. The block overlaps commands only where that cannot be seen. The cases
-where requests meet on one location follow from this rule:
+order. The block overlaps and reorders commands only where tile memory cannot
+show it. The cases where requests meet on one location follow from this
+rule:
 
 .. list-table::
    :header-rows: 1
@@ -492,21 +495,35 @@ where requests meet on one location follow from this rule:
      - The write is accepted and dropped
 
 Two commands on different locations run side by side. A command waits only
-for older commands that share one of its locations, so a LOAD into a location
-that no older command reads or writes is requested, and its beats are
-accepted, while an older STORE is held by ``st_ready`` low.
+for older commands and older pixel backend writes that share one of its
+locations. A LOAD into a location that no older command reads or writes is
+therefore requested, and its beats are accepted, while an older STORE is held
+by ``st_ready`` low, even when an older LOAD into the stored slot waits behind
+that STORE. Load requests and stores leave in the order in which their
+commands start. That is command order for two commands that share a location,
+and may differ from it otherwise, so a memory interface matches a store by
+``st_tile`` and a load request by its tile and ranges, not by position.
+
+There is one exception to the rule. The block holds one pixel backend write
+that waits for its location, and a command is taken in only after every older
+pixel backend write has been. A command that follows two pixel backend
+writes, the first of which waits for an older command on its location,
+therefore waits until that first write has landed, whatever its own
+locations. Dropped writes do not count.
 
 Loads, stores, pixel backend writes and blits share the banks, and no
 requester waits forever. A store read waits at most 32 cycles for its bank,
 and a load beat or a pixel backend write at most 48, however the blits use the
 banks. Load beats and pixel backend writes offered together are taken in turn,
 so neither port holds a transfer back for more than 4 cycles while the other
-streams.
+streams. A pixel backend write that is dropped takes its turn like any other,
+so a stream of dropped writes holds load beats back no longer.
 
 Load and store ports
 --------------------
 
-The block keeps one load request outstanding. Beats return in request order,
+The block keeps one load request outstanding, and sends the requests in the
+order in which their LOADs start (see Ordering). Beats return in request order,
 rows ascending and words ascending within a row, one beat a word, with the
 request's tag and ``ld_last`` on the final beat. Tags 0 to 6 are used in turn.
 After every reset, the first request has tag 7 (the flush tag), tile 0, row 0

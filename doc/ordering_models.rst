@@ -25,9 +25,11 @@ reference.
 The block side follows the tracker rules. Commands register in order and
 resolve their locations through the slot table (an in-place blit swaps its
 attachment with the shadow at registration). A CONFIG holds back later
-registrations until it applies. An entry starts in unit order when no older
-live write overlaps its reads, no older live read or write overlaps its
-writes, and no older pixel backend write is pending. Loads and stores are
+registrations until it applies. An entry may start when no older live write
+overlaps its reads, no older live read or write overlaps its writes, and no
+older pixel backend write to one of its locations is pending. A unit may start
+any of its entries that may start. The RTL starts the oldest of them, which is
+one of the orders the model explores. Loads and stores are
 split into a request, data beats and a completion message, with any delay on
 each. A blit reads its source and merge words, pushes each destination word
 into the write queue after its own merge read, and sends its read release, its
@@ -103,9 +105,9 @@ completes from every reachable state.
      - Rules fired
      - Time
    * - ``ordering.m``
-     - 11,697,741
-     - 38,360,668
-     - 120 s with 2 threads (631-bit states)
+     - 12,744,378
+     - 41,839,657
+     - 106 s with 2 threads (631-bit states)
 
 Pixel backend writes after a CONFIG
 -----------------------------------
@@ -163,6 +165,10 @@ Each property was seen to fail on a copy of the model with one rule broken.
    * - Retire any done entry
      - token out of order
      - two CONFIGs, the second retires first
+   * - Commands ignore pending pixel backend writes
+     - stale read
+     - A pixel backend write to the attachment, then a STORE of it starts
+       and reads the old word
    * - Commands wait for every pixel backend write
      - deadlock
      - LOAD, CONFIG, LOAD, then two pixel backend writes. The first LOAD
@@ -228,10 +234,14 @@ writer and the store.
 The writer is the command side's register for load beats and backend writes.
 It takes its next word in the cycle it is empty or granted, so the word
 reaches the banks one cycle later. A load beat and a backend write that both
-wait for it go in turn, with the one not taken last first. The writer ages
-as one requester and restarts its age with every word it takes.
+wait for it go in turn, with the one not taken last first. A dropped backend
+write can be offered in any cycle in which a load beat waits and the backend
+has no write of its own. It is never taken, but it uses its turn, as in the
+RTL. Each run starts with the turn at the load or at the backend. The writer
+ages as one requester and restarts its age with every word it takes.
 
-The tracker side holds the start rule of the message model, the read release
+The tracker side holds the start rule of the message model, with the blit
+unit starting the oldest blit that may start, the read release
 one cycle after the last group's grant, the write release ``WRITE_WINDOW``
 (13) cycles after that, and the early release when the job's last word is
 written. A store reads from the cycle after it starts. A load waits any number
@@ -272,10 +282,11 @@ compared with the version that command order gives it.
    * - Ageing
      - 4 cycles instead of 16
 
-Every combination of the shapes and the command-side words is a start state
-(768 in all). The environment chooses in each cycle whether the store buffer
-has room, whether a load beat has arrived and whether the backend write is
-transferred. The clock rule offers each choice only in a cycle in which it
+Every combination of the shapes, the command-side words and the writer's
+turn is a start state (1,536 in all). The environment chooses in each cycle
+whether the store buffer has room, whether a load beat has arrived, whether
+the backend write is transferred and whether a dropped backend write is
+offered. The clock rule offers each choice only in a cycle in which it
 can change something, which cuts the rules fired to a fifth without losing a
 behaviour.
 
@@ -356,9 +367,9 @@ below).
      - Rules fired
      - Time
    * - ``pipeline.m``
-     - 816,443
-     - 1,314,127
-     - 55 s with 2 threads (442-bit states)
+     - 1,071,314
+     - 1,877,232
+     - 77 s with 2 threads (442-bit states)
 
 Holding the banks of a refused group
 ------------------------------------
@@ -425,6 +436,12 @@ Broken rules in the pipeline model
    * - Commands also wait for younger commands
      - stuck state
      - The first blit and the LOAD wait for each other at reset.
+   * - A dropped backend write keeps the writer's turn
+     - load beat waits too long
+     - The run starts with the turn at the backend. A load beat arrives in
+       cycle 2 and dropped writes are offered in cycles 3 to 7, which keep it
+       out of the writer. Its wait for bank 1 behind the 16-group second
+       blit then takes it to 10 cycles.
    * - A refused group holds nothing
      - two requesters on one bank's address
      - as in the section above
@@ -459,11 +476,11 @@ What the pipeline model leaves out
   store's read release comes the cycle after its read, the earliest possible.
   The backend write's tag and translation are in the message model, and here
   it is simply the last command. With one word from each source the writer
-  alternates at most once, so its turn between a stream of load beats and a
-  waiting backend write is not checked here.
+  alternates at most once between them, so a stream of load beats against a
+  waiting backend write is not checked here. Dropped writes, which cost a
+  waiting load beat their turn, are offered in any cycle.
 * The backend's held register. The model offers the backend word to the
-  writer only once the tracker lets it start. In the RTL a fresh translation
-  that is dropped or meets an older entry still steers the writer for one
-  cycle, which costs a waiting load beat that cycle and is not modelled.
+  writer only once the tracker lets it start. A fresh translation that meets
+  an older entry uses its turn like a dropped write.
 * The 16-cycle age and jobs of hundreds of groups, which would run far past
   five minutes.

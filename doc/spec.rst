@@ -294,9 +294,15 @@ one-cycle path from the request registers across the wire to the macros.
 Grant to write is 9 cycles when a destination word is one group. A word of
 ``k`` groups completes ``k - 1`` cycles after its first grant, so grant to
 write is ``8 + k``: 9 for 32-bit and 10 for RGB565 at four lanes, 10 and 12 at
-two lanes. Every case stays within the 13 cycles that the hazard tracker
-allows, and the spare cycles can take a register on the side-to-center wire if
-placement needs one.
+two lanes. A split merge read is granted a cycle ahead of the word's first
+group and counts as the word's first grant, which adds one cycle. At two lanes
+an RGB565 word with a split merge read (for example ``x0 = 1``,
+``v0 = 4.0``, ``du = dv = 1.0``) is therefore written 13 cycles after the
+merge read: merge read in ``g``, its four groups in ``g + 1`` to ``g + 4``,
+into the queue at the end of ``g + 12`` and written in ``g + 13``. That is
+exactly the 13 cycles that the hazard tracker allows, so no pipeline stage may
+be added at two lanes, and the side-to-center wire (F1W to F2a) has no
+register. At four lanes the same word takes 11 cycles.
 
 Each lerp takes two stages because an 11 x 8 product with its rounding add is
 about 800 ps in LVT at the slow corner, which does not fit the roughly 735 ps
@@ -321,10 +327,24 @@ An entry may start when, for every older entry:
 
 * its reads do not overlap the older entry's live writes,
 * its writes do not overlap the older entry's live reads or live writes,
-* no pixel backend write older than it is still pending.
+* no older pixel backend write to one of its locations is still pending.
 
-Each unit (load, store, blit) also starts its own commands in command order.
-Entries retire in order and each retired entry sends its token.
+Each unit (load, store, blit) starts the oldest of its entries that may
+start, so a command whose locations are free goes ahead of an older command
+of the same unit that still waits. For example, with a STORE of attachment 0
+held by ``st_ready`` low, a LOAD into attachment 0 waits, and a LOAD into
+attachment 2 behind it is requested at once. Lookbacks and the ring pointer
+are fixed at registration, so a later start changes nothing they name.
+Entries retire in order and each retired entry sends its token, so tokens
+still leave in command order.
+
+The pick of each unit is a register. It is computed a cycle ahead from the
+live flags as they will be after the coming edge, with the entry being
+committed included, so the payload select, the load request and the blit job
+register all start from registers. A LOAD's last beat and a backend write's
+landing come late in the cycle from the bank grant, so the pick sees those
+two releases one cycle later than the live flags do. A blit that waits for an
+older blit starts in the same cycle as it would without the register.
 
 .. list-table:: Release points
    :header-rows: 1
@@ -370,8 +390,18 @@ through the slot table when exactly that many commands have been registered,
 and then waits until no older live entry reads or writes its location. A write
 to an attachment not below ``A`` is dropped, and so is a write to word 4 to 7
 of an RGB565 attachment, which would otherwise land in the shadow half. Only
-one backend write is translated at a time, and a command registered after it
-cannot start until it has landed.
+one backend write is translated at a time, and the next one is translated
+when it has landed. The backend tells the tracker the location of the write
+in flight. A command registered while it is pending waits for it only if the
+command reads or writes that location (a CONFIG waits for it in any case), so
+a backend fill of one attachment does not hold back blits of another.
+
+Registration still waits for translation, because a write must see the slot
+table exactly as its tag places it. A command is registered only once every
+older backend write has been translated. A command that follows two backend
+writes, the first of them held by an older command on its location, is
+therefore registered only when that first write has landed. Dropped writes
+are translated at once and never hold registration back.
 
 Bank arbiter
 ------------
@@ -422,7 +452,11 @@ engine's input FIFO. A backend write that no older entry reads or writes goes
 to the writer in the cycle it is translated, and otherwise waits in the
 backend's own register, so only one backend write is in flight at a time. When
 a load beat and a backend write both wait for the writer, the one not taken
-last goes first. Each engine alone still writes one word a clock.
+last goes first. A backend write that is offered in its turn but dropped, or
+that meets an older entry and moves to the held register, hands the turn back
+to the load just as a granted one does. Otherwise a run of dropped writes, one
+a cycle, would keep a load beat out of the writer for as long as it lasts.
+Each engine alone still writes one word a clock.
 
 On each bank the writer and the store are ordered by a rotation, with an aged
 claim ahead of a request that is not aged. The one ahead is picked even when
@@ -494,7 +528,7 @@ six to the grant. That is about 21 lost cycles a tile, 533 cycles in all, or
 allowance. Both figures are estimates from the cycle counts above.
 
 The measured figure comes from the bench run ``+test=workload`` as
-``FIGURE sustained_permille N``. At commit 5c11d9f it prints 998.
+``FIGURE sustained_permille N``. At commit cb4af6f it prints 998.
 
 Clocking
 --------
@@ -762,9 +796,9 @@ from a run.
      - Same capture as A1
    * - F1W to F2a, wire around the keep-out
      - about 335 ps
-     - [pending]
-     - What F2a's logic leaves. A register fits in the spare cycles if
-       needed
+     - met in run r10, whose worst path has 7.6 ps of slack
+     - What F2a's logic leaves. No register may be added here at two
+       lanes (see Pipeline)
 
 The port budgets are input and output delays against the mean clock arrival.
 What is left inside the block is the period less the budget and uncertainty,
@@ -831,43 +865,59 @@ equals the specified order, and that nothing deadlocks. ``model/pipeline.m``
 follows the blit pipeline cycle by cycle with the tracker's tables and the
 write queue compare, and checks the 13-cycle release.
 
-``make model`` runs both. The message model explores 11,697,741 states in
-about 140 s and the pipeline model 622,574 states in about 54 s, and neither
+``make model`` runs both. The message model explores 12,744,378 states in
+about 106 s and the pipeline model 1,071,314 states in about 77 s, and neither
 finds an error against the rules as written here. The message model found one
 fault in an earlier rule, a pixel backend write translated through the slot
 table before a waiting CONFIG applied (R18 of the design review), which the
 rule above now excludes. What each model leaves out is listed in "Ordering
 models".
 
-Departures from the architecture plan
--------------------------------------
+Design decisions
+----------------
 
-The plan ("Tile blit engine architecture") was refined while the interface
-was written. These are the changes and their reasons.
+Some choices of the design are not forced by the interface. Each is listed
+here with the reason for it. How they came about is recorded in "Design
+review".
 
 * Prefetch is done by explicit LOAD commands into the ring, not by the
   sequencer. The issuer knows the footprints of every destination tile, so it
   loads the union of the rows and words that all tiles naming an entry read.
   A ring entry loaded for one tile alone could lack words the next tile needs.
-* Tokens return in command order, which makes FENCE trivial and keeps the
-  token queue small.
+* Tokens return in command order. FENCE then needs no logic of its own, and
+  the token queue stays small.
 * The slot table swaps an in-place blit's attachment when the blit is
-  accepted, not when its last write lands. A blit accepted in between would
-  otherwise resolve the old mapping.
-* A write waits for older writes as well as older reads. Otherwise a late
-  LOAD could land under a blit's result.
-* The pixel backend handshake is an ordering point, and commands wait for
-  older backend writes. The plan left backend writes unordered against
-  commands.
+  registered, not when its last write lands. A blit registered in between
+  would otherwise resolve the old mapping.
+* A write waits for older writes of its location as well as older reads.
+  Otherwise a late LOAD could land under a blit's result.
+* A pixel backend write is ordered by its own handshake, and a command waits
+  for older backend writes to its own locations only. Ordering every backend
+  write against commands is what the interface promises, and keeping the wait
+  to one location keeps a backend fill of one attachment from holding back
+  blits of another.
+* Each unit starts the oldest of its commands that may start, rather than
+  strictly the oldest. A LOAD into a free slot then goes ahead of one that
+  waits for a STORE held by ``st_ready``. The load and store ports see the
+  commands in start order, which differs from command order only between
+  commands on different locations.
+* Load beats and backend writes take turns for one writer register, and a
+  backend write that is offered but not written still counts as its turn.
+  The writer keeps the bank pins on registers, and the turn bounds the wait of
+  either port.
 * After every reset the load engine sends a flush request with tag 7 and
   drops beats until its last beat, so a stale beat can never match a new tag.
 * A blit's writes are released 13 cycles after its last grant, with the
   arbiter's compare against the write queue covering words not yet written.
-  The plan described this as a window of the destinations granted in the last
-  13 cycles.
-* The plan counted A0 into the grant-to-write latency (10 cycles, 11 for
-  RGB565). Counted from the grant, it is 9 and 10.
+  A dependent blit then starts a fixed time after the last read of the one
+  before, whatever the queue waits for.
+* Grant to write is counted from the grant, 9 cycles for a one-group word.
+  The 13-cycle release leaves no spare cycle for an RGB565 word with a split
+  merge read at two lanes, so the pipeline has no register on the
+  side-to-center wire.
 * The grant's compare with the write queue is computed in A0c against the
   queue's next contents, and the grant only masks it by the entries still
-  valid. The plan placed the whole compare in the grant cycle, where it would
-  sit on the path to the macros.
+  valid. This keeps the compare off the one-cycle path to the macros.
+* The filter has two lanes. At four lanes the block synthesized to 77,052
+  cells against about 50,000, and at two to 52,827 (run r01). Throughput
+  follows at two destination pixels a clock.

@@ -459,15 +459,13 @@ begin
   registered := registered + 1;
 endrule;
 
--- Start in unit order when older entries and older pixel backend writes allow it
+-- Start when older entries and older pixel backend writes of the same locations allow it.
+-- A unit may start any of its startable entries, which covers the RTL's pick of the oldest.
 
 function may_start(c: command_id): boolean;
 begin
   for o: command_id do
     if o < c & live(o) then
-      if unit_of(command[o].kind) = unit_of(command[c].kind) & command[o].state = REGISTERED then
-        return false;
-      endif;
       if command[o].write_live & overlap(command[c].reads, command[o].writes) then
         return false;
       endif;
@@ -480,7 +478,8 @@ begin
     endif;
   end;
   for p: pb_id do
-    if pb[p].state != PB_IDLE & pb[p].state != PB_LANDED & pb[p].tag <= c then
+    if pb[p].state != PB_IDLE & pb[p].state != PB_LANDED & pb[p].tag <= c
+       & (command[c].reads[pb[p].target] | command[c].writes[pb[p].target]) then
       return false;
     endif;
   end;

@@ -394,9 +394,6 @@ begin
   if tracker[c].started then
     return false;
   endif;
-  if (c = SECOND_BLIT | c = THIRD_BLIT) & !tracker[c - 1].started then
-    return false;
-  endif;
   for o: command_t do
     if o < c then
       if tracker[o].live_write & overlap(reads_of(c), writes_of(o)) then
@@ -413,11 +410,12 @@ begin
   return true;
 end;
 
+-- The blit unit starts the oldest blit that may start
 function next_blit(): command_t;
 begin
-  if !tracker[FIRST_BLIT].started then
+  if may_start(FIRST_BLIT) then
     return FIRST_BLIT;
-  elsif !tracker[SECOND_BLIT].started then
+  elsif may_start(SECOND_BLIT) then
     return SECOND_BLIT;
   endif;
   return THIRD_BLIT;
@@ -543,11 +541,15 @@ end;
 -- same, and so are its registered claims, because a command-side request is held until it
 -- is granted.
 
-ruleset store_room: boolean; load_beat: boolean; backend_arrives: boolean do
+-- A dropped pixel backend write (drop_offer) is offered to the writer for one cycle and never
+-- granted. It is offered only while the backend has no write of its own and a load beat waits.
+
+ruleset store_room: boolean; load_beat: boolean; backend_arrives: boolean; drop_offer: boolean do
   rule "clock"
     !finished() & busy()
     & (!store_room | can_raise(STORE)) & (!load_beat | can_raise(LOAD))
     & (!backend_arrives | can_raise(BACKEND))
+    & (!drop_offer | (load.request & !backend.active))
   ==>
   var
     words: words_t;
@@ -984,7 +986,7 @@ ruleset store_room: boolean; load_beat: boolean; backend_arrives: boolean do
 
     -- Writer, loaded a cycle ahead of its grant
     writer_free := !writer.valid | writer_grant;
-    take_load := writer_free & load.request & (!backend.request | load_first);
+    take_load := writer_free & load.request & (!(backend.request | drop_offer) | load_first);
     take_backend := writer_free & backend.request & !take_load;
 
     if load_grant then
@@ -1029,6 +1031,9 @@ ruleset store_room: boolean; load_beat: boolean; backend_arrives: boolean do
       writer.valid := false;
       undefine writer.source;
     endif;
+    if writer_free & drop_offer & !take_load then
+      load_first := true;
+    endif;
 
     -- Ageing of the store: a request that has waited AGE_LIMIT cycles moves above the blit
     -- group
@@ -1053,8 +1058,10 @@ endrule;
 
 -- Reset with every scenario
 
+-- load_turn: whether the load took the writer's last turn before the run
+
 ruleset first: first_shape_t; second: second_shape_t; third: third_shape_t; store_choice: 0..3; load_choice: 0..3;
-        backend_choice: 0..1 do
+        backend_choice: 0..1; load_turn: boolean do
   startstate "reset"
   begin
     first_shape := first;
@@ -1143,7 +1150,7 @@ ruleset first: first_shape_t; second: second_shape_t; third: third_shape_t; stor
     undefine writer.source;
     writer.age := 0;
     writer_ahead := true;
-    load_first := true;
+    load_first := !load_turn;
 
     for w: word_t do
       memory[w] := 0;
