@@ -34,7 +34,7 @@ parasitics; "flow" figures come from the flow's own reports.
 | Electrical | Liberty's 320 ps slew | 2 pins at 327 ps at SS, 4 at FF up to 349 ps, all on one tie net | sign-off `electrical` | open |
 | Insertion delay | none stated | register mean 329.5 ps at SS, 248.7 ps at TT, 203.0 ps at FF | sign-off `clocks` figures, `scripts/clock_report.tcl` | reported |
 | Scan shift | 200 MHz, 16 chains | 16 chains of 527 or 528 flops; flush and four-state reset pass on the final netlist, and both checks fail on their bad inputs | `make scan-flush`, `make reset-x` and their `-bad` targets | met |
-| Size | about 50,000 cells, LANES 2 to 4 | 53,401 cells after synthesis at LANES = 2 (77,052 at 4); 60,872 placed cells in the final database | runs r01, r10 | closed: LANES = 2 |
+| Size | about 50,000 cells, LANES 2 to 4 | 52,914 cells after synthesis at LANES = 2 (`make synth` at f82d0dc; 77,052 at 4 in r01); 60,872 placed cells in the final database of r10 | runs r01, r10 | closed: LANES = 2 |
 | Vt | SLVT at most 32% of cells | 5.7% of final cells (3,482 SLVT, 54,192 LVT, 3,198 RVT) | `make final-vt` | met |
 | Outline | 1.2:1, 46% starting utilization | core 216.000 x 180.360 um (1.198:1), 45.95% at floorplan, 51.3% final | `make final-floorplan`, sign-off `placement` | frozen at RTL freeze |
 | Keep-out | 20 x 20 um hole, 2 um halo, at 40% / 55%; no cells, no M1 to M5 | hard blockage and M1 to M5 blockages, no cell or supply shape inside | `make final-floorplan`, `make handoff-check` | met |
