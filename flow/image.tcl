@@ -3,4 +3,5 @@ gui::fit
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
-save_image -resolution 0.2 $::image_file
+# About 800 pixels across the die
+save_image -resolution 0.28 $::image_file
