@@ -273,27 +273,33 @@ check-vt-bad: $(FLOW_DIR)/3_place.odb
 # ---------------------------------------------------------------------------
 # Hand-off views
 #
-# The abstract, the SDC and one timing model a corner are written from the
-# final database and its extracted parasitics, and gathered with the GDS,
-# netlist and SPEF in one folder for core integration.
+# The abstract, the physical netlist, the SDC and one timing model a corner
+# are written from the final database and its extracted parasitics, and
+# gathered with the GDS, netlist and SPEF in one folder for core integration.
+# To work on a copy of a final database, put its 6_final files in
+# build/NAME and give make FLOW_DIR=build/NAME -o build/NAME/6_final.odb.
 # ---------------------------------------------------------------------------
 
 HANDOFF_DIR = $(FLOW_DIR)/handoff
 HANDOFF_INPUTS = flow/handoff.tcl constraints/blt.sdc constraints/blt_scan.sdc constraints/blt_func.sdc $(FLOW_SETTINGS)
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,blt.gds blt.lef blt_ss.lib blt_ff.lib blt.v blt_ss.spef blt_ff.spef blt.sdc)
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,blt.gds blt.lef blt_ss.lib blt_ff.lib blt.v blt_physical.v \
+  blt_ss.spef blt_ff.spef blt.sdc)
+HANDOFF_CHECK = scripts/check_handoff.tcl scripts/layout_shapes.tcl scripts/check_gds.py scripts/handoff_timing.tcl
 
 $(HANDOFF_DIR)/blt.lef: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.slow.spef $(FLOW_DIR)/6_final.fast.spef $(HANDOFF_INPUTS)
 	$(call backend_stage,flow/handoff.tcl,handoff)
 
-$(HANDOFF_DIR)/blt.sdc: $(HANDOFF_DIR)/blt.lef
+$(HANDOFF_DIR)/blt.sdc $(HANDOFF_DIR)/blt_physical.v: $(HANDOFF_DIR)/blt.lef
 
-$(HANDOFF_DIR)/blt_ss.lib: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.slow.spef $(HANDOFF_INPUTS)
+# Each model in a session of its own, from the SDC less its drivers
+$(HANDOFF_DIR)/blt_ss.lib: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.slow.spef $(HANDOFF_DIR)/blt.sdc $(HANDOFF_INPUTS)
 	$(call backend_stage,flow/handoff.tcl,handoff_slow,CORNER=slow)
 
-$(HANDOFF_DIR)/blt_ff.lib: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.fast.spef $(HANDOFF_INPUTS)
+$(HANDOFF_DIR)/blt_ff.lib: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.fast.spef $(HANDOFF_DIR)/blt.sdc $(HANDOFF_INPUTS)
 	$(call backend_stage,flow/handoff.tcl,handoff_fast,CORNER=fast)
 
-# Layout, netlist and parasitics are hard links to the flow's own files
+# Layout, logical netlist and parasitics are hard links to the flow's own
+# files, the ones that sign-off and the gate-level checks read
 $(HANDOFF_DIR)/blt.gds: $(FLOW_DIR)/6_final.gds
 $(HANDOFF_DIR)/blt.v: $(FLOW_DIR)/6_final.v
 $(HANDOFF_DIR)/blt_ss.spef: $(FLOW_DIR)/6_final.slow.spef
@@ -302,17 +308,26 @@ $(HANDOFF_DIR)/blt.gds $(HANDOFF_DIR)/blt.v $(HANDOFF_DIR)/blt_ss.spef $(HANDOFF
 	@mkdir -p $(HANDOFF_DIR)
 	ln -f $< $@
 
-.PHONY: handoff handoff-check handoff-check-bad
+.PHONY: handoff handoff-check handoff-check-bad handoff-check-hole-bad handoff-check-empty-bad
 handoff: $(HANDOFF_VIEWS)
 
-# Ports, directions, outline, keep-out and supply pins of the views
+# Every view read back: ports, outline, keep-out, netlists, SDC, and timing
+# in OpenSTA at SS and FF
 handoff-check: handoff
 	HANDOFF_DIR=$(HANDOFF_DIR) $(OPENROAD) scripts/check_handoff.tcl -log $(FLOW_DIR)/handoff_check.log
 
-# The same check must reject an SS model from which cmd_valid is deleted
-handoff-check-bad: handoff
-	@mkdir -p $(FLOW_DIR)/handoff_bad
-	@ln -f $(HANDOFF_DIR)/blt.lef $(HANDOFF_DIR)/blt_ff.lib $(FLOW_DIR)/handoff_bad/
+# The bad-input targets run the check on hard links to the views, with one
+# view replaced, and pass only when the check rejects it. The replaced view
+# is unlinked before it is written, so that the real view stays as it is.
+# $(call handoff_bad,FOLDER,VIEW)
+define handoff_bad
+	@rm -rf $(1) && mkdir -p $(1)
+	@ln -f $(filter-out %/$(2),$(HANDOFF_VIEWS)) $(1)/
+endef
+
+# An SS model from which cmd_valid is deleted
+handoff-check-bad: handoff $(HANDOFF_CHECK)
+	$(call handoff_bad,$(FLOW_DIR)/handoff_bad,blt_ss.lib)
 	@awk '$$0 == "    pin(\"cmd_valid\") {" {skip = 1} !skip {print} skip && $$0 == "    }" {skip = 0}' \
 	  $(HANDOFF_DIR)/blt_ss.lib > $(FLOW_DIR)/handoff_bad/blt_ss.lib
 	@if HANDOFF_DIR=$(FLOW_DIR)/handoff_bad $(OPENROAD) scripts/check_handoff.tcl \
@@ -320,7 +335,32 @@ handoff-check-bad: handoff
 	  echo "check_handoff accepted an SS model without cmd_valid"; exit 1; \
 	fi
 	@grep "^FAIL blt_ss_ports: .*(cmd_valid)" $(FLOW_DIR)/handoff_check_bad.log
+	@grep "^FAIL blt_ss_lef: .*(cmd_valid)" $(FLOW_DIR)/handoff_check_bad.log
 	@echo "check_handoff rejected the missing pin, as it must"
+
+# An abstract obstructed over the monitor hole on M3
+handoff-check-hole-bad: handoff $(HANDOFF_CHECK)
+	$(call handoff_bad,$(FLOW_DIR)/handoff_hole_bad,blt.lef)
+	@awk '/^  SIZE / {width = $$2; height = $$4} {print} $$0 == "  OBS" {print "    LAYER M3 ;"; \
+	  print "     RECT  0 0 " width " " height " ;"}' $(HANDOFF_DIR)/blt.lef > $(FLOW_DIR)/handoff_hole_bad/blt.lef
+	@if HANDOFF_DIR=$(FLOW_DIR)/handoff_hole_bad $(OPENROAD) scripts/check_handoff.tcl \
+	    -log $(FLOW_DIR)/handoff_check_hole_bad.log > /dev/null; then \
+	  echo "check_handoff accepted an abstract obstructed over the hole"; exit 1; \
+	fi
+	@grep "^FAIL keepout_open_M3: " $(FLOW_DIR)/handoff_check_hole_bad.log
+	@test $$(grep -c "^FAIL" $(FLOW_DIR)/handoff_check_hole_bad.log) -eq 1
+	@echo "check_handoff rejected the obstructed hole, as it must"
+
+# An empty FF parasitics file
+handoff-check-empty-bad: handoff $(HANDOFF_CHECK)
+	$(call handoff_bad,$(FLOW_DIR)/handoff_empty_bad,blt_ff.spef)
+	@touch $(FLOW_DIR)/handoff_empty_bad/blt_ff.spef
+	@if HANDOFF_DIR=$(FLOW_DIR)/handoff_empty_bad $(OPENROAD) scripts/check_handoff.tcl \
+	    -log $(FLOW_DIR)/handoff_check_empty_bad.log > /dev/null; then \
+	  echo "check_handoff accepted an empty SPEF"; exit 1; \
+	fi
+	@grep "^FAIL input: .*blt_ff.spef is missing or empty" $(FLOW_DIR)/handoff_check_empty_bad.log
+	@echo "check_handoff rejected the empty view, as it must"
 
 # Gate-level checks: scan flush and four-state reset
 #
