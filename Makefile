@@ -362,6 +362,13 @@ handoff-check-empty-bad: handoff $(HANDOFF_CHECK)
 	@grep "^FAIL input: .*blt_ff.spef is missing or empty" $(FLOW_DIR)/handoff_check_empty_bad.log
 	@echo "check_handoff rejected the empty view, as it must"
 
+# Pin and bank tables of the integration notes, generated from the final
+# database of the run named by RUN (make pin-table RUN=r11)
+.PHONY: pin-table
+pin-table: $(FLOW_DIR)/6_final.odb scripts/pin_table.tcl
+	@test -n "$(RUN)" || { echo "pin-table: name the run, as in RUN=r11" >&2; exit 1; }
+	RUN=$(RUN) $(OPENROAD) scripts/pin_table.tcl -log $(FLOW_DIR)/pin_table.log
+
 # Gate-level checks: scan flush and four-state reset
 #
 # Both simulate a netlist with the kit's cell models in Icarus, outside CI.
