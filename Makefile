@@ -362,12 +362,16 @@ handoff-check-empty-bad: handoff $(HANDOFF_CHECK)
 	@grep "^FAIL input: .*blt_ff.spef is missing or empty" $(FLOW_DIR)/handoff_check_empty_bad.log
 	@echo "check_handoff rejected the empty view, as it must"
 
-# Pin and bank tables of the integration notes, generated from the final
-# database of the run named by RUN (make pin-table RUN=r11)
-.PHONY: pin-table
+# Pin, bank and keep-out tables of the integration notes, generated from the
+# final database of the run named by RUN (make pin-table RUN=r11)
+.PHONY: pin-table keepout-table
 pin-table: $(FLOW_DIR)/6_final.odb scripts/pin_table.tcl
 	@test -n "$(RUN)" || { echo "pin-table: name the run, as in RUN=r11" >&2; exit 1; }
 	RUN=$(RUN) $(OPENROAD) scripts/pin_table.tcl -log $(FLOW_DIR)/pin_table.log
+
+keepout-table: $(FLOW_DIR)/6_final.odb scripts/keepout_report.tcl scripts/layout_shapes.tcl
+	@test -n "$(RUN)" || { echo "keepout-table: name the run, as in RUN=r11" >&2; exit 1; }
+	RUN=$(RUN) $(OPENROAD) scripts/keepout_report.tcl -log $(FLOW_DIR)/keepout_report.log
 
 # Gate-level checks: scan flush and four-state reset
 #
