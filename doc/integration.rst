@@ -5,20 +5,18 @@ The tile blit engine (``blt``) is delivered as one flat hard macro with a
 single clock, a synchronous reset and full scan. Each GPU core carries one
 instance in its tile buffer. Its ports and their behavior are specified in
 "Interface of the tile blit engine", and its structure in "Tile blit engine
-specification". This note lists what core integration needs to place it,
-connect it and time it. Figures that no run has produced yet are marked
-[pending].
+specification". This note gives what core integration needs to place it,
+connect it and time it. The tables of pins, banks and the monitor hole are
+generated from the final database of the run that each of them names.
 
 Views
 -----
 
-``make handoff`` gathers the views in ``build/blt/handoff``. The layout,
-netlist and parasitics are the flow's final files under new names. The
-abstract, the timing models and the constraints are written from the final
-routed database by ``flow/handoff.tcl``. ``make handoff-check`` reads the
-LEF and both Liberty files back and compares them with the ports of
-``rtl/blt.sv`` and with the layout. None of the views is kept in the
-repository.
+``make handoff`` writes the views into ``build/blt/handoff`` from the final
+database and its extracted parasitics. The layout, the netlist and the
+parasitics are the flow's own final files under new names. The abstract, the
+physical netlist, the timing models and the constraints are written by
+``flow/handoff.tcl``. None of the views is kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -26,150 +24,125 @@ repository.
    * - File
      - Contents
    * - ``blt.gds``
-     - Routed layout, with cells and banks as instances of the kit's layouts
+     - Routed layout, with cells as instances of the kit's layouts and the
+       banks as empty ``fakeram_256x128`` cells
    * - ``blt.lef``
-     - Outline, signal pins, ``VDD`` and ``VSS`` on M9, obstructions on M1 to M9
+     - Outline, signal pins, ``VDD`` and ``VSS`` on M9, and the obstructions
+       described below
    * - ``blt_ss.lib``, ``blt_ff.lib``
-     - Timing models ``blt_ss`` (0.63 V, 100 C) and ``blt_ff`` (0.77 V, 0 C), cell ``blt``
+     - Timing models ``blt_ss`` (0.63 V, 100 C) and ``blt_ff`` (0.77 V, 0 C),
+       cell ``blt``
    * - ``blt.v``
-     - Netlist after routing, with the scan chains, without fill and tap cells
+     - Netlist after routing, with the scan chains and the tie cells, without
+       fill and tap cells
+   * - ``blt_physical.v``
+     - The same netlist with every fill and tap cell, for layout versus
+       schematic
    * - ``blt_ss.spef``, ``blt_ff.spef``
-     - Parasitics extracted from the routed layout
+     - Parasitics extracted from the routed layout, with the net names of both
+       netlists
    * - ``blt.sdc``
-     - Functional constraints as signed off, budgets resolved to a register of this layout
+     - Functional constraints as signed off, in plain SDC
 
-The abstract obstructs every layer over the whole block, from 3.217 um above
-the south edge, so the core routes nothing across it. The monitor keep-out
-lies inside these obstructions.
+Fill and tap cells have only supply pins and carry no logic, so we leave them
+out of ``blt.v``. That is the netlist that sign-off, the scan flush and the
+reset simulation read, and the one to time and simulate. The two tie cells
+drive logic and are in both netlists.
 
-Each timing model is written by ``write_timing_model`` in a session that
-loads only its own corner (cell libraries, the bank's typical view and that
-corner's SPEF). With both corners loaded, the fast model would take the slow
-clock-to-output and hide hold misses in the core. The clock is propagated
-through the block's tree, and the functional constraints apply, with 5%
-derates and ``scan_en`` held low, so ``scan_en`` has no arc. They are read
-without ``set_driving_cell``, because the tool adds each driver's delay to
-the arcs (the clock's, about 38 ps at SS, to every arc), while the core times
-its own drivers. Inputs have setup and hold checks against ``clk`` at the pin,
-so they include the insertion delay given by the clock-tree arcs of ``clk``.
-Hold checks of 150 to 280 ps and negative setup checks are therefore normal.
-Outputs have delay and slew tables over the load. ``cpl_token[3:2]`` are tied
-low and have no arc. ``VDD`` and ``VSS`` appear as inputs without arcs.
+The abstract obstructs M1 to M5 over the whole block except the monitor hole
+and its halo, which it leaves open on those layers (see Monitor keep-out). The
+implant layers are obstructed the same way. On M6 to M9 it obstructs exactly
+our own metal, that is the signal wires on M6 and M7 and the supply grid, so
+the tracks left free between them can be seen at the top. Note that a core
+wire on one of those tracks runs over our logic, and its coupling is not in
+our parasitics. Those tracks are meant for the monitor's connections only.
+
+Each timing model is written by ``write_timing_model`` in a session that loads
+only its own corner (cell libraries, the bank's typical view and that corner's
+SPEF). With both corners loaded, the fast model would take the slow
+clock-to-output and hide hold misses in the core. The constraints are those of
+``blt.sdc`` less its ``set_driving_cell`` lines, because the tool adds each
+driver's delay to the arcs while the core times its own drivers. The pin
+capacitances are the block's own and leave out the 5 and 10 fF outside loads
+of the SDC (``clk`` has 2.77 fF in the SS model of run r10). The clock is
+propagated through the block's tree and ``scan_en`` is held low, so
+``scan_en`` has no arc. Inputs have setup and hold checks against ``clk`` at
+the pin, which include the insertion delay given by the clock-tree arcs of
+``clk``, so hold checks of 150 to 280 ps and negative setup checks are normal.
+Outputs have delay and slew tables over the load. ``VDD`` and ``VSS`` appear
+as inputs without arcs.
+
+``blt.sdc`` is the functional mode as signed off, written out by the tool. It
+holds numbers and object names only, with no variable, no sourced file and no
+path. The port budgets refer to the clock pin of one register
+(``-reference_pin``), the one nearest the mean clock arrival of this layout,
+so the file belongs to this netlist and its parasitics.
+
+Reading the views back
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-check`` reads every view as the core would and fails on a
+missing or empty view. It compares the pins and directions of the LEF and of
+both models with the ports of ``rtl/blt.sv`` and with each other, the LEF
+outline with the die and with the GDS outline (read by KLayout), and the
+supply pins with the layout. It checks that the LEF leaves the keep-out open
+on M1 to M5 and obstructs the rest of the die there, that every wire, via and
+pin of the layout on M6 to M9 lies under the LEF's shapes, and that neither
+the layout nor the GDS has a cell or M1 to M5 shape inside the keep-out. Both
+netlists must hold exactly the layout's cells, and the SDC must be plain SDC.
+Finally OpenSTA times ``blt.v`` with each SPEF, the kit's cell libraries, the
+bank's typical view and ``blt.sdc``. It fails on any warning, on a loaded net
+without parasitics and on an unconstrained endpoint, and reports the slack,
+which the sign-off command judges.
+
+.. list-table:: Hand-off views of run r10 timed in OpenSTA (estimates)
+   :header-rows: 1
+
+   * - Corner
+     - Worst setup slack
+     - Worst hold slack
+   * - SS
+     - +7.42 ps
+     - +6.56 ps
+   * - FF
+     - +178.85 ps
+     - -0.06 ps
 
 Paths to and from the banks are timed with the SRAM's typical-only view under
-a 10% derate, so the SS and FF figures for those paths are estimates. No port
-path passes through a bank.
+a 10% derate, so every figure of the table is an estimate. No port path passes
+through a bank. The hold miss at FF is on ``scan_in[7]`` into the first
+register of chain 7, where the SDC's minimum input delay of 0 ps at the mean
+clock arrival meets a register clocked 19 ps after the mean. A real driver at
+the top adds its own clock-to-output, but there is no margin. Sign-off, with
+its own extraction, gives +0.24 ps for hold at FF in run r10.
+
+``make handoff-check-bad`` (an SS model without ``cmd_valid``),
+``make handoff-check-hole-bad`` (an abstract obstructed over the hole on M3)
+and ``make handoff-check-empty-bad`` (an empty FF SPEF) pass only when the
+check rejects their input.
 
 Outline and pins
 ----------------
 
-The block is a rectangle of 1.2:1, width to height. Its core is
-215.352 x 180.360 um, with 2.16 um more on the west and east and 3.24 um more
-on the north and south for the die, which is 219.672 x 186.840 um (run r04 of
-the run table). The planning estimate of the core was 218.1 x 181.8 um. The
-outline is fixed at RTL freeze.
+The block is a rectangle of 1.2:1, width to height, fixed at RTL freeze. The
+die adds 2.16 um to the core on the west and east and 3.24 um on the north and
+south.
 
-Pins are on three edges, placed by the flow's floorplan script, and the LEF is
-the reference for their positions. On the west and east edges the pins are
-spread evenly from 2 um inside the top of the core to 2 um inside its bottom,
-in the order of the tables below read from the top down. Each bus is in
-ascending bit index, so ``cmd_data[0]`` lies above ``cmd_data[63]``. These
-pins are on M6 where a bank column lies along the edge and on M4 elsewhere.
-On the north edge the pins are spread from 10% to 90% of the core width, read
-from west to east, on M5.
+Pins are on three edges, placed by the flow's floorplan script. On the west and
+east edges the pins are spread evenly from 2 um inside the top of the core to
+2 um inside its bottom. On the west edge the command stream comes first, then
+the completion tokens and the pixel backend. On the east edge the tile load
+comes first, then the tile store. Each bus is in ascending bit index from the
+top, so ``cmd_data[0]`` lies above ``cmd_data[63]``. These pins are on M6
+where a bank column lies along the edge, because the banks block M1 to M4, and
+on M4 elsewhere. On the north edge the pins are spread from 10% to 90% of the
+core width on M5, with the scan inputs, ``scan_en``, ``clk`` in the middle,
+``rst_n`` and the scan outputs from west to east. The south edge has no pins.
 
-.. list-table:: West edge, top to bottom (226 pins)
-   :header-rows: 1
+``make pin-table RUN=NAME`` writes the tables below from the final database
+of run NAME. Positions are the centres of the pins, in die coordinates.
 
-   * - Port
-     - Dir
-     - Width
-   * - ``cmd_valid``, ``cmd_ready``
-     - in, out
-     - 1 each
-   * - ``cmd_data``
-     - in
-     - 64
-   * - ``cmd_last``
-     - in
-     - 1
-   * - ``cpl_valid``, ``cpl_ready``
-     - out, in
-     - 1 each
-   * - ``cpl_token``
-     - out
-     - 16
-   * - ``pb_valid``, ``pb_ready``
-     - in, out
-     - 1 each
-   * - ``pb_addr``
-     - in
-     - 11
-   * - ``pb_data``
-     - in
-     - 128
-
-.. list-table:: East edge, top to bottom (351 pins)
-   :header-rows: 1
-
-   * - Port
-     - Dir
-     - Width
-   * - ``ld_req_valid``, ``ld_req_ready``
-     - out, in
-     - 1 each
-   * - ``ld_req_tile``
-     - out
-     - 32
-   * - ``ld_req_rows``, ``ld_req_words``, ``ld_req_tag``
-     - out
-     - 10, 6, 3
-   * - ``ld_valid``, ``ld_ready``
-     - in, out
-     - 1 each
-   * - ``ld_data``
-     - in
-     - 128
-   * - ``ld_tag``, ``ld_last``
-     - in
-     - 3, 1
-   * - ``st_valid``, ``st_ready``
-     - out, in
-     - 1 each
-   * - ``st_data``
-     - out
-     - 128
-   * - ``st_first``, ``st_last``
-     - out
-     - 1 each
-   * - ``st_tile``
-     - out
-     - 32
-
-.. list-table:: North edge, west to east (35 pins)
-   :header-rows: 1
-
-   * - Port
-     - Dir
-     - Width
-   * - ``scan_in``
-     - in
-     - 16
-   * - ``scan_en``
-     - in
-     - 1
-   * - ``clk``
-     - in
-     - 1, at the middle of the edge
-   * - ``rst_n``
-     - in
-     - 1
-   * - ``scan_out``
-     - out
-     - 16
-
-The south edge has no pins. The supply pins ``VDD`` and ``VSS`` are on M9
-(see Power).
+.. include:: generated/pins.rst
 
 Timing at the ports
 -------------------
@@ -229,90 +202,73 @@ Bank mapping
 ------------
 
 The eight SRAM macros are instances of ``fakeram_256x128``. Bank ``N`` is the
-instance ``g_bank[N].u_sram.u_macro``. A bank holds the words of every slot
-with ``bank = {y[0], y[1], pw[0]}``, where ``y`` is the row and ``pw`` the
-physical word. Even rows are on the west, odd rows on the east.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Bank
-     - Instance
-     - Rows, words
-     - Column
-     - Position
-     - Orientation
-   * - 0
-     - ``g_bank[0].u_sram.u_macro``
-     - ``y[1:0] = 00``, even words
-     - west outer
-     - top
-     - MY
-   * - 1
-     - ``g_bank[1].u_sram.u_macro``
-     - ``y[1:0] = 00``, odd words
-     - west outer
-     - bottom
-     - R180
-   * - 2
-     - ``g_bank[2].u_sram.u_macro``
-     - ``y[1:0] = 10``, even words
-     - west inner
-     - top
-     - R0
-   * - 3
-     - ``g_bank[3].u_sram.u_macro``
-     - ``y[1:0] = 10``, odd words
-     - west inner
-     - bottom
-     - MX
-   * - 4
-     - ``g_bank[4].u_sram.u_macro``
-     - ``y[1:0] = 01``, even words
-     - east outer
-     - top
-     - R0
-   * - 5
-     - ``g_bank[5].u_sram.u_macro``
-     - ``y[1:0] = 01``, odd words
-     - east outer
-     - bottom
-     - MX
-   * - 6
-     - ``g_bank[6].u_sram.u_macro``
-     - ``y[1:0] = 11``, even words
-     - east inner
-     - top
-     - MY
-   * - 7
-     - ``g_bank[7].u_sram.u_macro``
-     - ``y[1:0] = 11``, odd words
-     - east inner
-     - bottom
-     - R180
+instance ``g_bank[N].u_sram.u_macro``. Each tile slot is striped over all
+eight banks with ``bank = {y[0], y[1], pw[0]}`` and
+``address = {slot[2:0], y[4:2], pw[2:1]}``, where ``y`` is the row and ``pw``
+the physical word (``pw = w`` for a 32-bit tile, ``{half, w[1:0]}`` for
+RGB565), as the specification sets out under "Tile memory and bank map". Even
+rows are on the west, odd rows on the east. For example, row 13, word 6 of a
+32-bit tile has ``y[0] = 1``, ``y[1] = 0`` and ``pw[0] = 0``, so it is in
+bank 4, the top macro of the east outer column.
 
 The outer columns are flush with the west and east core edges, and a 12 um
 channel separates each inner column from its outer column. The top macros sit
-against the top of the core and the bottom macros against its bottom. Each
-macro has a 2 um halo. The exact coordinates are set by the flow's floorplan
-script. In run r04 the west outer column is at x 2.160 um, the west inner
-column at 30.888 um, the east inner column at 172.044 um and the east outer
-column at 200.772 um (die coordinates of the macros' lower left corners), with
-the bottom macros at y 3.240 um and the top macros at 99.360 um.
+against the top of the core and the bottom macros against its bottom, and each
+macro has a 2 um halo. ``make pin-table RUN=NAME`` also writes the table
+below.
+
+.. include:: generated/banks.rst
 
 Monitor keep-out
 ----------------
 
 The chip's process and thermal monitor sits inside the block, at the hot spot
 that power management expects. The block leaves a 20 x 20 um hole for it,
-centered at 40% of the core width and 55% of its height, with a 2 um halo.
-Inside the 24 x 24 um of hole and halo the block places no cells and routes
-nothing on M1 to M5. In run r04 the hole spans x 78.30 to 98.30 um and y 92.44 to 112.44 um of the
-die, and the blockage with its halo x 76.30 to 100.30 um and y 90.44 to
-114.44 um. The block's signal wires may cross the hole on M6
-and M7, and its power grid above M5. The monitor's signal and supply
-connections have to reach it from above the block, so the tracks that the
-block leaves free over the hole must be agreed with core integration.
+centred at 40% of the core width and 55% of its height, with a 2 um halo. In
+the 24 x 24 um of hole and halo the block places no cells and has no metal on
+M1 to M5, and the abstract leaves that area open on those layers. Above M5 the
+block's own signal wires and supply grid cross it.
+``make keepout-table RUN=NAME`` measures this on the final database and writes
+the tables below. A track counts as free where none of our shapes comes closer
+to its centre line than the layer's spacing plus half its width.
+
+.. include:: generated/keepout.rst
+
+In run r10, 128 signal nets cross on M6 and 27 on M7. Among them are 15 read
+data nets of banks 2 and 3 and two clock nets (``clknet_leaf_10_clk`` on both
+layers and one gated clock on M6). Most of the rest are nets that timing
+repair buffered and named itself. A pair of M6 straps, one ``VDD`` and one
+``VSS``, crosses the hole every 5.4 um. Two pairs of M7 straps and one pair
+each of M8 and M9 cross it as well.
+
+The monitor's supply can come from our grid. A monitor that runs on the core
+supply can take ``VDD`` and ``VSS`` from the M6 straps right above it, with
+V5 vias from its own M5, and needs no wire outside the hole. Its current then
+adds to the block's static IR drop, which was measured without it. A monitor
+with a supply of its own needs that supply brought in from the core on M8 or
+M9 between our straps, and down through free M7 and M6 tracks over the hole.
+
+The monitor's signals can leave the hole upwards. M7 carries few of our wires
+near the hole, and in run r10 about 293 of its tracks run free from the hole
+to the north edge and to the south edge. M8 and M9 carry only our straps, so
+their tracks between the straps are free across the whole block. M6 is the
+busy layer: only about 20 of its tracks are free from the hole to either the
+west or the east edge, so the signals should not leave sideways on M6.
+
+The free tracks are those of run r10. Our flow reserves none of them, so every
+new routing run can move or take them. The following has to be agreed with
+core integration before the release:
+
+- the layer, the number and the place of the tracks that the monitor's signals
+  and any supply of its own use over the block, which we then keep free with
+  routing blockages in our own flow;
+- whether the monitor takes its supply from our M6 straps, and its current, so
+  that it can be added to the IR-drop analysis of the block;
+- the monitor's pin layers and positions inside the hole, and that its own
+  shapes stay inside the 20 x 20 um hole, since the halo is the spacing to our
+  cells and wires;
+- that the coupling between the monitor's wires and our M6 and M7 signal wires
+  is covered at the top, since our parasitics do not include it.
 
 Power
 -----
