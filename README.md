@@ -112,7 +112,7 @@ row in `signoff/pending`.
 | `model/` | the SRAM simulation model and the two Murphi ordering models |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | Yosys and OpenROAD scripts, one a stage, and their settings |
-| `scripts/` | the project's own checks (floorplan and scan, SLVT share, clock report, scan flush, four-state reset, hand-off views) |
+| `scripts/` | the project's own checks (floorplan and scan, SLVT share, clock report, scan flush, four-state reset, hand-off views) and the generators of the integration tables |
 | `signoff/` | the sign-off configuration and the specification's limits |
 | `doc/` | specification, interface, design review, ordering models, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -135,7 +135,9 @@ Icarus Verilog and KLayout, all on the build machine, and the ASAP7 kit in
 | `make mutants` | the mutant runs |
 | `make model` | the Murphi ordering models (outside CI) |
 | `make final` | the back end to GDS, SPEF at SS and FF, the clock report and a layout picture (about 2 hours on 8 threads, most of it detailed route); `ECO=1` adds the ECO stage |
-| `make handoff` | the hand-off views in `build/blt/handoff` |
+| `make handoff` | the hand-off views in `build/blt/handoff` (GDS, LEF, SS and FF Liberty, netlist with and without fill and taps, SS and FF SPEF, SDC) |
+| `make handoff-check` | reads every view back, including OpenSTA timing at SS and FF; `handoff-check-bad`, `-hole-bad` and `-empty-bad` must see it fail |
+| `make pin-table RUN=NAME`, `make keepout-table RUN=NAME` | the pin, bank and monitor hole tables in `doc/generated` from the final database of run NAME |
 | `make scan-flush`, `make reset-x` | scan flush and four-state reset on the final netlist, each with a `-bad` target |
 | `make clock-final` | skew, insertion delay and bank clock offsets at SS and FF on the final database; fails on a bank under 45 ps at FF |
 | `make signoff` | the whole design from its sources, the sign-off command and the project's checks, including `make clock-final` (about 3 hours, outside CI); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
