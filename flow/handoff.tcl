@@ -29,7 +29,6 @@ if {![info exists ::env(CORNER)]} {
   read_db $build_dir/6_final.odb
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
-  set die [$block getDieArea]
 
   # Netlist with fill and taps, for layout versus schematic at the top
   write_verilog $handoff_dir/blt_physical.v
