@@ -248,7 +248,7 @@ SIGNOFF_OUT ?= build/signoff/blt
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, the figures that later
 # runs are held to
 SIGNOFF_FLAGS ?=
-FINAL_CHECKS = scan-flush scan-flush-bad reset-x reset-x-bad final-floorplan final-vt clock-final shift-timing shift-timing-bad
+FINAL_CHECKS = scan-flush scan-flush-bad reset-x reset-x-bad final-floorplan final-vt clock-final shift-timing shift-timing-bad handoff-check handoff-check-bad handoff-check-hole-bad handoff-check-empty-bad
 
 .PHONY: signoff final-floorplan final-vt
 signoff: final handoff

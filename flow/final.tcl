@@ -55,6 +55,12 @@ if {![info exists ::env(CORNER)]} {
   if {![regsub {<lef-files>.*?</lef-files>} $technology $lef_entries technology]} {
     utl::error FLW 60 "No lef-files entry in $klayout_tech"
   }
+  # The keep-out's placement blockage would otherwise reach the GDS as a
+  # 24 um square on an unmapped layer, which the level above would see
+  if {![regsub {<produce-placement-blockages>true</produce-placement-blockages>} $technology \
+        {<produce-placement-blockages>false</produce-placement-blockages>} technology]} {
+    utl::error FLW 61 "No placement blockage setting in $klayout_tech"
+  }
   set stream [open $build_dir/klayout.lyt w]
   puts -nonewline $stream $technology
   close $stream
