@@ -10,6 +10,7 @@
     "rtl/blt_control.sv",
     "rtl/blt_decoder.sv",
     "rtl/blt_fifo.sv",
+    "rtl/blt_port_fifo.sv",
     "rtl/blt_filter_center.sv",
     "rtl/blt_filter_side.sv",
     "rtl/blt_gather_side.sv",
