@@ -133,13 +133,11 @@ Timing
 Global route had no overflow, took 437 s (r10 488 s) and gave 673,413 um of
 wire (r10 682,388 um). The two port paths end on clock gates, whose clock
 pins are about 70 ps ahead of the register mean, so a port budget that
-counts from the register mean leaves them short. Both beat buffers now keep
-the port's handshake out of the clock gates' enables: the handshake selects
-each entry's next value, and the gate opens for any push or shift that could
-happen (``POP_IN_ENABLE`` and ``LATE_PUSH`` in ``rtl/blt_fifo.sv``). The
-bench passed unchanged on that RTL (998 permille). The internal path from
-``intake_job`` into the sequencer's start position came to -13.8 ps at
-global route, against -8.7 in r10.
+counts from the register mean leaves them short. The first answer kept the
+handshake out of the gates' enables and let it select each entry's next
+value instead. Run r12 shows why that was not enough and what replaced it.
+The internal path from ``intake_job`` into the sequencer's start position
+came to -13.8 ps at global route, against -8.7 in r10.
 
 Not checked here: detailed route, extraction and sign-off, which the next
 run makes on the changed RTL.
