@@ -189,8 +189,12 @@ proc buffered_sinks {net} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {[string match BUF* $master]} {
-      set output [$inst findITerm Y]
-      lappend sinks {*}[buffered_sinks [$output getNet]]
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} {
+        utl::warn FLW 26 "Clock buffer [$inst getName] drives nothing, a dummy load of the tree builder"
+        continue
+      }
+      lappend sinks {*}[buffered_sinks $output]
     } elseif {![string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
       lappend sinks "[$inst getName]/CLK"
     }
