@@ -282,9 +282,17 @@ and the sign-off run. Their results are kept with the runs.
        interface now states, together with the one case where registration
        still waits for a backend write.
      - ``+test=independence`` (a LOAD of attachment 2 and a BLIT of 2 into
-       3 past a held STORE of attachment 0, and backend fills beside blits,
-       whose ``fill_permille`` is a listed miss at 838 against 875), the
-       message model under ``make model``
+       3 past a held STORE of attachment 0, and a 256-word fill of attachment
+       0 beside six blits that never touch 0, whose ``fill_beside_permille``
+       must reach 875), the message model under ``make model``. The same run
+       also fills attachment 0 between blits into 0 and 1
+       (``fill_permille``, 838 at commit 98ad0b9). There the next blit into
+       0 is sent before the previous fill's tail has crossed the port, so
+       that tail must land after it, and the testbench sends each blit of 1
+       only once its own fill has started. The block holds one waiting
+       backend write, so the blits cannot stay back to back in that order,
+       and the run checks only that each blit of 1 completes within 544
+       cycles of its command or of the blit ahead (run b02).
    * - D2
      - The writer's turn passed to a backend write whenever one was offered,
        but a dropped write (attachment not below ``A``, or RGB565 words 4 to
