@@ -2,7 +2,7 @@ Runs
 ====
 
 One row for each flow run that decided something. The bench's mutant and
-coverage runs are recorded in :doc:`b01_mutants`, and the hand-off views
+coverage runs are recorded in :doc:`b01_mutants` and :doc:`b02_mutants`, and the hand-off views
 rebuilt from run r10 in :doc:`h01_handoff_r10`. Timing is setup at the slow
 corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the SRAM and 25 ps of
 uncertainty. Clocks are ideal up to placement. Area is the standard-cell area

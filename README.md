@@ -44,8 +44,8 @@ parasitics; "flow" figures come from the flow's own reports.
 | Power | reported | 79.1 mW at the workload, 49.7 mW of it in the banks | sign-off `power` | reported |
 | DRC, LVS | kit deck clean; pins on their nets | 0 judged markers (88 of 437 windows drawn); LVS by trace, no device extraction | sign-off `drc`, `lvs` | met |
 | Sustained workload | at least 875 permille of peak | 998 permille | sign-off `bench`, `goals` | met |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%) and 18 of 20 (90.0%); the four survivors are in run record b01 | sign-off `mutants` | met |
-| Coverage | 90% of lines and branches | 99.82% of lines, 99.34% of branches | sign-off `coverage`, in CI | met |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%) and 18 of 20 (90.0%); the four survivors are in run record b02 | sign-off `mutants` | met |
+| Coverage | 90% of lines and branches | 99.83% of lines, 99.38% of branches | sign-off `coverage`, in CI | met |
 | Equivalence, RTL proof, structure, crossings, gatesim | sign-off checks | pass on the final netlist | sign-off | met |
 | Sign-off | SIGNOFF PASS at every level | SIGNOFF FAIL: 26 checks pass, `clocks` and `electrical` fail, each on one net | run r10 | open |
 
