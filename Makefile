@@ -145,22 +145,27 @@ $(FLOW_DIR)/5_2_route.odb: private STAGE_TIMEOUT = 170m
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb flow/detail_route.tcl
 	$(call backend_stage,flow/detail_route.tcl,detail_route)
 
-# Timing repair on the routed database's extracted parasitics, routed again
-# where it changed cells
+# Parasitics of the routed database, which the ECO stage times on
 $(FLOW_DIR)/5_2_route.spef: $(FLOW_DIR)/5_2_route.odb flow/extract.tcl
 	$(call backend_stage,flow/extract.tcl,extract_route,EXTRACT_DB=$< EXTRACT_SPEF=$@)
 
-#
-# The ECO's own detailed route starts again from the router's first pass over
-# the whole block: in run r10 its first iteration alone took over 24 minutes
-# for 130 new cells. ECO=0 (the default) takes the routed database to fill
-# unchanged; ECO=1 puts the ECO stage between them.
+# The ECO stage, on the routed database: tie split and repair, then a route
+# of the changed nets alone, with every other wire held (run e01). Nets in
+# markers of the first route pass are routed again in a second. ECO=0 (the
+# default) takes the routed database to fill unchanged; ECO=1 puts the ECO
+# stage between them.
 ECO ?= 0
 FILL_INPUT = $(if $(filter 1,$(ECO)),$(FLOW_DIR)/5_3_eco.odb,$(FLOW_DIR)/5_2_route.odb)
 
-$(FLOW_DIR)/5_3_eco.odb: private STAGE_TIMEOUT = 150m
-$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_2_route.spef flow/eco.tcl $(CONSTRAINTS)
+$(FLOW_DIR)/5_3_1_eco_repair.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_2_route.spef flow/eco.tcl $(CONSTRAINTS)
 	$(call backend_stage,flow/eco.tcl,eco)
+
+$(FLOW_DIR)/5_3_2_eco_route.odb: private STAGE_TIMEOUT = 60m
+$(FLOW_DIR)/5_3_2_eco_route.odb: $(FLOW_DIR)/5_3_1_eco_repair.odb flow/eco_route.tcl
+	$(call backend_stage,flow/eco_route.tcl,eco_route,ECO_ROUTE_INPUT=$< ECO_ROUTE_OUTPUT=$@ ECO_ROUTE_AGAIN=1)
+
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_2_eco_route.odb flow/eco_route.tcl
+	$(call backend_stage,flow/eco_route.tcl,eco_route_again,ECO_ROUTE_INPUT=$< ECO_ROUTE_OUTPUT=$@)
 
 $(FLOW_DIR)/5_4_fill.odb: $(FILL_INPUT) flow/fill.tcl flow/fillers.tcl
 	$(call backend_stage,flow/fill.tcl,fill,FILL_INPUT=$(FILL_INPUT))

@@ -25,17 +25,16 @@ report_to $reports/eco_before.rpt {
   report_tns -max
   report_worst_slack -min
   report_tns -min
+  report_check_types -max_slew -max_capacitance -violators
 }
 
-# Repair on the extracted parasitics. Cells that repair does not touch are
-# locked while the legalizer runs, so that only new and resized cells move.
+# Cells, pins and wires before the change
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Each net's pins, so that a net whose pins change loses its old wires
 proc net_pins {net} {
   set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
   foreach bterm [$net getBTerms] {
@@ -60,10 +59,13 @@ set_max_fanout $max_fanout [current_design]
 foreach tie_pin {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
   repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */$tie_pin] 0]
 }
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 
+# Cells that repair does not touch are locked while the legalizer runs, so
+# that only new and resized cells move
 set unchanged {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -81,7 +83,7 @@ check_placement -verbose
 
 # Nets whose pins were added, resized or moved, or whose pins changed, lose
 # their wires, and the incremental global route gives them new guides
-set touched 0
+set changed_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {
     continue
@@ -101,23 +103,44 @@ foreach net [$block getNets] {
   }
   if {$changed} {
     odb::dbWire_destroy [$net getWire]
-    incr touched
+    lappend changed_nets [$net getName]
   }
 }
-puts "ECO: $touched nets to route again"
+set start [clock seconds]
 global_route -end_incremental
-detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 30 -verbose 1
-global_connect
-
-set markers 0
-if {[file exists $reports/eco_route_drc.rpt]} {
-  set stream [open $reports/eco_route_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $stream]]
-  close $stream
+puts "ECO: incremental global route [expr {[clock seconds] - $start}] s"
+set new_nets 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getGuides]] > 0
+      && [lsearch -exact $changed_nets [$net getName]] < 0} {
+    incr new_nets
+  }
 }
-puts "ECO route: $markers violations"
-if {$markers > 0} {
-  utl::warn FLW 71 "$markers detailed route violations after the ECO, see $reports/eco_route_drc.rpt"
+puts "ECO: [llength $changed_nets] nets lose their wires, $new_nets new nets"
+
+# Access points for every pin, new cells included. The ECO's detailed route
+# runs in a session of its own and takes them from the database. set start [clock seconds]
+pin_access
+puts "ECO: pin access [expr {[clock seconds] - $start}] s"
+# writes back every net that the router holds, which wipes the routed wires,
+# so they are detached while it runs. It runs after the incremental global
+# route, which would otherwise take every detached net for a changed one.
+set detached {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {![$net isSpecial] && $wire ne "NULL"} {
+    $wire detach
+    dict set detached $net $wire
+  }
+}
+set start [clock seconds]
+pin_access
+puts "ECO: pin access [expr {[clock seconds] - $start}] s"
+dict for {net wire} $detached {
+  if {[$net getWire] ne "NULL"} {
+    utl::error FLW 76 "pin_access wrote a wire on [$net getName]"
+  }
+  $wire attach $net
 }
 
-write_db $build_dir/5_3_eco.odb
+write_db $build_dir/5_3_1_eco_repair.odb

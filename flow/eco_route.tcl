@@ -1,0 +1,210 @@
+source flow/config.tcl
+set_thread_count $route_threads
+
+read_cell_lefs
+read_db $::env(ECO_ROUTE_INPUT)
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set block [ord::get_db_block]
+set reports $build_dir/reports
+file mkdir $reports
+
+# The router's first pass rips up and reroutes every regular net in every
+# tile, wires or not, which took over 24 minutes and 28 GB on this block. Every
+# routed net is therefore held as special wires of the same shapes, which the
+# router keeps as fixed metal, so that it routes only the nets that have guides
+# and no wire.
+
+# Shapes of a routed wire: {layer x1 y1 x2 y2} for wires and patches,
+# {via x y} for vias
+proc wire_shapes {wire} {
+  set shapes {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set last ""
+  set patches ""
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    switch -- $opcode \
+      $odb::dbWireDecoder_PATH - \
+      $odb::dbWireDecoder_JUNCTION - \
+      $odb::dbWireDecoder_SHORT - \
+      $odb::dbWireDecoder_VWIRE {
+        set layer [$decoder getLayer]
+        set width [$layer getWidth]
+        set last ""
+      } \
+      $odb::dbWireDecoder_RULE {
+        set width [[$decoder getRule] getWidth]
+      } \
+      $odb::dbWireDecoder_POINT - \
+      $odb::dbWireDecoder_POINT_EXT {
+        if {$opcode == $odb::dbWireDecoder_POINT} {
+          lassign [$decoder getPoint] x y
+          set extension [expr {$width / 2}]
+        } else {
+          lassign [$decoder getPoint_ext] x y extension
+        }
+        if {$last ne ""} {
+          lassign $last last_x last_y last_extension
+          set half [expr {$width / 2}]
+          if {$y == $last_y} {
+            lassign [lsort -integer [list $x $last_x]] low high
+            set low_extension [expr {$x < $last_x ? $extension : $last_extension}]
+            set high_extension [expr {$x < $last_x ? $last_extension : $extension}]
+            lappend shapes [list $layer [expr {$low - $low_extension}] [expr {$y - $half}] \
+              [expr {$high + $high_extension}] [expr {$y + $half}]]
+          } else {
+            lassign [lsort -integer [list $y $last_y]] low high
+            set low_extension [expr {$y < $last_y ? $extension : $last_extension}]
+            set high_extension [expr {$y < $last_y ? $last_extension : $extension}]
+            lappend shapes [list $layer [expr {$x - $half}] [expr {$low - $low_extension}] \
+              [expr {$x + $half}] [expr {$high + $high_extension}]]
+          }
+        }
+        set last [list $x $y $extension]
+      } \
+      $odb::dbWireDecoder_VIA - \
+      $odb::dbWireDecoder_TECH_VIA {
+        if {$opcode == $odb::dbWireDecoder_VIA} {
+          set via [$decoder getVia]
+        } else {
+          set via [$decoder getTechVia]
+        }
+        lassign $last x y
+        lappend shapes [list $via $x $y]
+        set layer [expr {$layer eq [$via getBottomLayer] ? [$via getTopLayer] : [$via getBottomLayer]}]
+        set width [$layer getWidth]
+        set last [list $x $y [expr {$width / 2}]]
+      } \
+      $odb::dbWireDecoder_RECT {
+        # The decoder's patch offsets are not reachable from Tcl, so they are
+        # read from the wire's own entries, which hold them in the same order
+        if {$patches eq ""} {
+          set patches {}
+          for {set entry 0} {$entry < [$wire length]} {incr entry} {
+            if {([$wire getOpcode $entry] & 0x1f) == 0x0e} {
+              lappend patches [lmap offset {0 1 2 3} {$wire getData [expr {$entry + $offset}]}]
+            }
+          }
+        }
+        set patches [lassign $patches patch]
+        lassign $patch left bottom right top
+        lassign $last x y
+        lappend shapes [list $layer [expr {$x + $left}] [expr {$y + $bottom}] \
+          [expr {$x + $right}] [expr {$y + $top}]]
+      }
+  }
+  return $shapes
+}
+
+# Nets to route: those with guides and no wire
+set to_route 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getGuides]] > 0} {
+    incr to_route
+  }
+}
+puts "ECO: $to_route nets to route"
+set output $::env(ECO_ROUTE_OUTPUT)
+set marker_report $reports/[file rootname [file tail $output]]_drc.rpt
+file delete $marker_report
+
+# Held nets lose their guides for the run, since the router rejects guides of
+# a special net (DRT-0218)
+set held {}
+set guides {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} {
+    continue
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach shape [wire_shapes $wire] {
+    odb::dbSBox_create $swire {*}$shape NONE
+  }
+  foreach guide [$net getGuides] {
+    lappend guides [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  $net clearGuides
+  dict set held $net [list $wire [$wire length] [$wire count]]
+  $wire detach
+  $net setSpecial
+}
+puts "ECO: [dict size $held] routed nets held"
+
+# Access points come from the repair stage's pin_access. The router's own pin
+# access crashes on held nets when it writes their access points back
+# (updateDbAccessPoints).
+if {$to_route > 0} {
+  set start [clock seconds]
+  detailed_route -no_pin_access -output_drc $marker_report -droute_end_iter 30 -verbose 1
+  puts "ECO: detailed route [expr {[clock seconds] - $start}] s"
+}
+
+# Held nets back to their own wires and guides
+dict for {net record} $held {
+  lassign $record wire length count
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  if {[$net getWire] ne "NULL"} {
+    utl::error FLW 73 "The router wrote a wire on held net [$net getName]"
+  }
+  $wire attach $net
+  if {[$wire length] != $length || [$wire count] != $count} {
+    utl::error FLW 74 "Held net [$net getName] changed its wire"
+  }
+}
+foreach guide $guides {
+  lassign $guide net layer via_layer box congested jumper to_term
+  set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
+  $restored setIsJumper $jumper
+  $restored setIsConnectedToTerm $to_term
+}
+global_connect
+
+# Every net with two pins or more must end up routed
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    puts "ECO: [$net getName] has no wire"
+    incr unrouted
+  }
+}
+if {$unrouted > 0} {
+  utl::error FLW 75 "$unrouted nets without wires after the ECO route"
+}
+
+set markers 0
+set marker_nets {}
+if {[file exists $marker_report]} {
+  set stream [open $marker_report]
+  set text [read $stream]
+  close $stream
+  set markers [regexp -all -line {^\s*violation type:} $text]
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $marker_nets $net] < 0} {
+      lappend marker_nets $net
+    }
+  }
+}
+puts "ECO route: $markers violations on [llength $marker_nets] nets"
+
+# A marker against a held wire stays, because the router may not move that
+# wire. With ECO_ROUTE_AGAIN=1 every net in a marker, held or not, loses its
+# wire and keeps its guides for the next pass.
+if {[info exists ::env(ECO_ROUTE_AGAIN)] && $::env(ECO_ROUTE_AGAIN)} {
+  foreach net $marker_nets {
+    puts "ECO: [$net getName] routed again"
+    odb::dbWire_destroy [$net getWire]
+  }
+} elseif {$markers > 0} {
+  utl::warn FLW 71 "$markers detailed route violations after the ECO, see $marker_report"
+}
+
+write_db $output
