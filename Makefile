@@ -149,8 +149,8 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb flow/detail_route.tcl
 $(FLOW_DIR)/5_2_route.spef: $(FLOW_DIR)/5_2_route.odb flow/extract.tcl
 	$(call backend_stage,flow/extract.tcl,extract_route,EXTRACT_DB=$< EXTRACT_SPEF=$@)
 
-# The ECO stage, on the routed database: tie split and repair, then a route
-# of the changed nets alone, with every other wire held (run e01). Nets in
+# The ECO stage, on the routed database: tie split, clock pin buffers and
+# repair, then a route of the changed nets alone, with every other wire held (run e01). Nets in
 # markers of the first route pass are routed again in a second. ECO=0 (the
 # default) takes the routed database to fill unchanged; ECO=1 puts the ECO
 # stage between them.

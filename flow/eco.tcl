@@ -60,6 +60,50 @@ foreach tie_pin {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
   repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */$tie_pin] 0]
 }
 
+# Register clock pins on an upper tree net or far from their driver
+set sinks {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {![[[$iterm getInst] getMaster] isBlock]} {
+    dict set sinks $iterm $pin
+  }
+}
+set far_sinks {}
+dict for {iterm pin} $sinks {
+  set net [$iterm getNet]
+  set driver ""
+  set upper 0
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver $other
+    } elseif {![dict exists $sinks $other]} {
+      set cell [lindex [get_lib_cells */[[[$other getInst] getMaster] getName]] 0]
+      if {[get_property $cell is_buffer]} {
+        set upper 1
+      }
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  lassign [$iterm getAvgXY] found x y
+  set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double([$block getDbUnitsPerMicron])}]
+  if {$upper || $distance > $clock_pin_distance} {
+    lappend far_sinks [list $pin [$net getName] $distance $x $y]
+  }
+}
+set index 0
+foreach sink $far_sinks {
+  lassign $sink pin net_name distance x y
+  puts "ECO: clock buffer for [get_full_name $pin] on $net_name, [format %.1f $distance] um from its driver"
+  set microns [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $clock_pin_buffer -load_pins [list $pin] \
+    -location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]] \
+    -buffer_name eco_clock_buffer_$index -net_name eco_clock_net_$index
+  incr index
+}
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
