@@ -150,10 +150,10 @@ $(FLOW_DIR)/5_2_route.spef: $(FLOW_DIR)/5_2_route.odb flow/extract.tcl
 	$(call backend_stage,flow/extract.tcl,extract_route,EXTRACT_DB=$< EXTRACT_SPEF=$@)
 
 # The ECO stage, on the routed database: tie split, clock pin buffers and
-# repair, then a route of the changed nets alone, with every other wire held (run e01). Nets in
-# markers of the first route pass are routed again in a second. ECO=0 (the
-# default) takes the routed database to fill unchanged; ECO=1 puts the ECO
-# stage between them.
+# repair, then a route of the changed nets alone, with every other wire held
+# (run e01). Nets in markers of the first route pass are routed again in a
+# second. ECO=0 (the default) takes the routed database to fill unchanged;
+# ECO=1 puts the ECO stage between them.
 ECO ?= 0
 FILL_INPUT = $(if $(filter 1,$(ECO)),$(FLOW_DIR)/5_3_eco.odb,$(FLOW_DIR)/5_2_route.odb)
 
@@ -166,6 +166,16 @@ $(FLOW_DIR)/5_3_2_eco_route.odb: $(FLOW_DIR)/5_3_1_eco_repair.odb flow/eco_route
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_2_eco_route.odb flow/eco_route.tcl
 	$(call backend_stage,flow/eco_route.tcl,eco_route_again,ECO_ROUTE_INPUT=$< ECO_ROUTE_OUTPUT=$@)
+
+# Timing of the ECO's result on its own extracted parasitics
+$(FLOW_DIR)/5_3_eco.spef: $(FLOW_DIR)/5_3_eco.odb flow/extract.tcl
+	$(call backend_stage,flow/extract.tcl,extract_eco,EXTRACT_DB=$< EXTRACT_SPEF=$@)
+
+$(FLOW_DIR)/reports/eco_after.rpt: $(FLOW_DIR)/5_3_eco.spef flow/eco_timing.tcl $(CONSTRAINTS)
+	$(call backend_stage,flow/eco_timing.tcl,eco_timing)
+
+.PHONY: eco
+eco: $(FLOW_DIR)/reports/eco_after.rpt
 
 $(FLOW_DIR)/5_4_fill.odb: $(FILL_INPUT) flow/fill.tcl flow/fillers.tcl
 	$(call backend_stage,flow/fill.tcl,fill,FILL_INPUT=$(FILL_INPUT))
