@@ -162,29 +162,25 @@ foreach net [$block getNets] {
 }
 puts "ECO: [llength $changed_nets] nets lose their wires, $new_nets new nets"
 
-# Access points for every pin, new cells included. The ECO's detailed route
-# runs in a session of its own and takes them from the database. set start [clock seconds]
-pin_access
-puts "ECO: pin access [expr {[clock seconds] - $start}] s"
-# writes back every net that the router holds, which wipes the routed wires,
-# so they are detached while it runs. It runs after the incremental global
-# route, which would otherwise take every detached net for a changed one.
-set detached {}
+# Access points for every pin, new cells included, for the route session.
+# pin_access must come after the incremental global route: run inside it, it
+# left every net of the block without its wire.
+set routed 0
 foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {![$net isSpecial] && $wire ne "NULL"} {
-    $wire detach
-    dict set detached $net $wire
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    incr routed
   }
 }
 set start [clock seconds]
 pin_access
 puts "ECO: pin access [expr {[clock seconds] - $start}] s"
-dict for {net wire} $detached {
-  if {[$net getWire] ne "NULL"} {
-    utl::error FLW 76 "pin_access wrote a wire on [$net getName]"
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    incr routed -1
   }
-  $wire attach $net
+}
+if {$routed != 0} {
+  utl::error FLW 76 "pin_access changed the number of routed nets by [expr {-$routed}]"
 }
 
 write_db $build_dir/5_3_1_eco_repair.odb
