@@ -25,17 +25,16 @@ report_to $reports/eco_before.rpt {
   report_tns -max
   report_worst_slack -min
   report_tns -min
+  report_check_types -max_slew -max_capacitance -violators
 }
 
-# Repair on the extracted parasitics. Cells that repair does not touch are
-# locked while the legalizer runs, so that only new and resized cells move.
+# Cells, pins and wires before the change
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Each net's pins, so that a net whose pins change loses its old wires
 proc net_pins {net} {
   set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
   foreach bterm [$net getBTerms] {
@@ -60,10 +59,57 @@ set_max_fanout $max_fanout [current_design]
 foreach tie_pin {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
   repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */$tie_pin] 0]
 }
+
+# Register clock pins on an upper tree net or far from their driver
+set sinks {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {![[[$iterm getInst] getMaster] isBlock]} {
+    dict set sinks $iterm $pin
+  }
+}
+set far_sinks {}
+dict for {iterm pin} $sinks {
+  set net [$iterm getNet]
+  set driver ""
+  set upper 0
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver $other
+    } elseif {![dict exists $sinks $other]} {
+      set cell [lindex [get_lib_cells */[[[$other getInst] getMaster] getName]] 0]
+      if {[get_property $cell is_buffer]} {
+        set upper 1
+      }
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  lassign [$iterm getAvgXY] found x y
+  set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double([$block getDbUnitsPerMicron])}]
+  if {$upper || $distance > $clock_pin_distance} {
+    lappend far_sinks [list $pin [$net getName] $distance $x $y]
+  }
+}
+set index 0
+foreach sink $far_sinks {
+  lassign $sink pin net_name distance x y
+  puts "ECO: clock buffer for [get_full_name $pin] on $net_name, [format %.1f $distance] um from its driver"
+  set microns [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $clock_pin_buffer -load_pins [list $pin] \
+    -location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]] \
+    -buffer_name eco_clock_buffer_$index -net_name eco_clock_net_$index
+  incr index
+}
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 
+# Cells that repair does not touch are locked while the legalizer runs, so
+# that only new and resized cells move
 set unchanged {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -81,7 +127,7 @@ check_placement -verbose
 
 # Nets whose pins were added, resized or moved, or whose pins changed, lose
 # their wires, and the incremental global route gives them new guides
-set touched 0
+set changed_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {
     continue
@@ -101,23 +147,40 @@ foreach net [$block getNets] {
   }
   if {$changed} {
     odb::dbWire_destroy [$net getWire]
-    incr touched
+    lappend changed_nets [$net getName]
   }
 }
-puts "ECO: $touched nets to route again"
+set start [clock seconds]
 global_route -end_incremental
-detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 30 -verbose 1
-global_connect
-
-set markers 0
-if {[file exists $reports/eco_route_drc.rpt]} {
-  set stream [open $reports/eco_route_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $stream]]
-  close $stream
+puts "ECO: incremental global route [expr {[clock seconds] - $start}] s"
+set new_nets 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getGuides]] > 0
+      && [lsearch -exact $changed_nets [$net getName]] < 0} {
+    incr new_nets
+  }
 }
-puts "ECO route: $markers violations"
-if {$markers > 0} {
-  utl::warn FLW 71 "$markers detailed route violations after the ECO, see $reports/eco_route_drc.rpt"
+puts "ECO: [llength $changed_nets] nets lose their wires, $new_nets new nets"
+
+# Access points for every pin, new cells included, for the route session.
+# pin_access must come after the incremental global route: run inside it, it
+# left every net of the block without its wire.
+set routed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    incr routed
+  }
+}
+set start [clock seconds]
+pin_access
+puts "ECO: pin access [expr {[clock seconds] - $start}] s"
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    incr routed -1
+  }
+}
+if {$routed != 0} {
+  utl::error FLW 76 "pin_access changed the number of routed nets by [expr {-$routed}]"
 }
 
-write_db $build_dir/5_3_eco.odb
+write_db $build_dir/5_3_1_eco_repair.odb
