@@ -209,13 +209,6 @@ set setup_repair_tns 0
 # derated harder than the layers above
 set layer_adjustments {M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.15 M7 0.15}
 
-# ECO on the routed database. A register clock pin gets a buffer of its own
-# when its net also drives a tree buffer, or when it lies farther than this from
-# its driver. In run r10 the farthest register pins that met the clock slew
-# limit lay 42 um from their drivers, and the one that failed lay 91 um away.
-set clock_pin_buffer BUFx4_ASAP7_75t_L
-set clock_pin_distance 50.0
-
 # Fill after routing. Decap cells carry M1 shapes that can break spacing to
 # the routed wires, so only the plain fillers are used.
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

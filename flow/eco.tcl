@@ -60,7 +60,12 @@ foreach tie_pin {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
   repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */$tie_pin] 0]
 }
 
-# Register clock pins on an upper tree net or far from their driver
+# Register clock pins on an upper tree net, one that branches to two or more
+# tree buffers or clock gates as in the tree stage, or farther than
+# clock_pin_distance from their driver. In run r10 the farthest register pins
+# that met the clock slew limit lay 42 um from their drivers, and the one that
+# failed lay 91 um away.
+set clock_pin_distance 50.0
 set sinks {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
@@ -72,17 +77,15 @@ set far_sinks {}
 dict for {iterm pin} $sinks {
   set net [$iterm getNet]
   set driver ""
-  set upper 0
+  set tree_cells 0
   foreach other [$net getITerms] {
     if {[$other isOutputSignal]} {
       set driver $other
-    } elseif {![dict exists $sinks $other]} {
-      set cell [lindex [get_lib_cells */[[[$other getInst] getMaster] getName]] 0]
-      if {[get_property $cell is_buffer]} {
-        set upper 1
-      }
+    } elseif {[regexp {^(BUF|INV|ICG)} [[[$other getInst] getMaster] getName]]} {
+      incr tree_cells
     }
   }
+  set upper [expr {$tree_cells >= 2}]
   if {$driver eq ""} {
     continue
   }
@@ -98,7 +101,7 @@ foreach sink $far_sinks {
   lassign $sink pin net_name distance x y
   puts "ECO: clock buffer for [get_full_name $pin] on $net_name, [format %.1f $distance] um from its driver"
   set microns [$block getDbUnitsPerMicron]
-  insert_buffer -buffer_cell $clock_pin_buffer -load_pins [list $pin] \
+  insert_buffer -buffer_cell $clock_leaf_buffer -load_pins [list $pin] \
     -location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]] \
     -buffer_name eco_clock_buffer_$index -net_name eco_clock_net_$index
   incr index
