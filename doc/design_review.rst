@@ -238,17 +238,24 @@ and the sign-off run. Their results are kept with the runs.
        and the resizer does not buffer a tie cell's net: 327 ps of slew at
        SS against 320.
      - low
-     - Each constant pin gets its own tie cell (``repair_tie_fanout``), now
-       in the ECO stage and to move to placement. Not yet in a routed run.
-     - Sign-off ``electrical``; open in ``signoff/pending`` (run record r10)
+     - The 27 registers behind the tie are removed (R26), and every constant
+       pin that remains gets its own tie cell at the floorplan stage. The
+       placement report gives the tie cells and their largest fanout (2 and
+       at most 1 in run r12).
+     - Sign-off ``electrical`` (run record r12)
    * - R25
      - Found by the sign-off clock check. One register,
        ``u_blit.u_filter_west.product_valid``, hangs on an upper tree net
        60 um from its buffer, and its clock pin sees 121 ps of slew at TT
        against 60.
      - low
-     - Not fixed: the register needs a leaf of its own near it, by an ECO.
-     - Sign-off ``clocks``; open in ``signoff/pending`` (run record r10)
+     - The tree stage gives every register on an upper tree net (one that
+       branches to two or more tree buffers or clock gates) a leaf buffer of
+       its own, and fails when a register clock pin's slew is over 60 ps at
+       TT (``scripts/clock_slew.tcl``, seen to fail on run r10's tree at
+       123.4 ps). The ECO stage applies the same rule after routing.
+     - ``scripts/clock_slew.tcl`` at TT and SS in the tree stage, sign-off
+       ``clocks`` (run records r11 and r12)
    * - R26
      - Found in synthesis. 27 registers had a constant D input, all on one
        tie cell: the upper two token status bits in the tracker's resolve
