@@ -175,9 +175,9 @@ $(FLOW_DIR)/5_2_route.spef: $(FLOW_DIR)/5_2_route.odb flow/extract.tcl
 # The ECO stage, on the routed database: tie split, clock pin buffers and
 # repair, then a route of the changed nets alone, with every other wire held
 # (run e01). Nets in markers of the first route pass are routed again in a
-# second. ECO=0 (the default) takes the routed database to fill unchanged;
-# ECO=1 puts the ECO stage between them.
-ECO ?= 0
+# second. ECO=0 takes the routed database to fill unchanged;
+# ECO=1 (the default) puts the ECO stage between them.
+ECO ?= 1
 FILL_INPUT = $(if $(filter 1,$(ECO)),$(FLOW_DIR)/5_3_eco.odb,$(FLOW_DIR)/5_2_route.odb)
 
 $(FLOW_DIR)/5_3_1_eco_repair.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_2_route.spef flow/eco.tcl $(CONSTRAINTS)
