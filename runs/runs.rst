@@ -131,3 +131,14 @@ from synthesis, without the eight SRAMs (11,007 um2 by their Liberty).
      - +0.24 ps at FF (sign-off)
      - 0
      - 0 router markers, 0 judged DRC markers
+   * - :doc:`e01_incremental_eco`
+     - 952599a to 2fa5b4e, database of r10
+     - 2
+     - ECO on the routed database, not filled
+     - 53,401
+     - 6,667
+     - +7.48 (flow, extracted)
+     - 0.00
+     - +2.31 ps (flow, extracted)
+     - not reported by the incremental global route
+     - 0 router markers after the second pass
