@@ -237,13 +237,18 @@ and the sign-off run. Their results are kept with the runs.
        SS against 320.
      - low
      - Each constant pin gets its own tie cell (``repair_tie_fanout``), now
-       in the ECO stage and to move to placement. Not yet in a routed run.
-     - Sign-off ``electrical``; open in ``signoff/pending`` (run record r10)
+       in the ECO stage and to move to placement. Routed in run e01, with no
+       pin over 320 ps on the flow's parasitics.
+     - Sign-off ``electrical``; open in ``signoff/pending`` (run records r10
+       and e01)
    * - R25
      - Found by the sign-off clock check. One register,
        ``u_blit.u_filter_west.product_valid``, hangs on an upper tree net
        60 um from its buffer, and its clock pin sees 121 ps of slew at TT
        against 60.
      - low
-     - Not fixed: the register needs a leaf of its own near it, by an ECO.
-     - Sign-off ``clocks``; open in ``signoff/pending`` (run record r10)
+     - The ECO stage gives every register clock pin on an upper tree net, or
+       over 50 um from its driver, a buffer of its own. Routed in run e01,
+       12.5 ps at TT on the flow's parasitics.
+     - Sign-off ``clocks``; open in ``signoff/pending`` (run records r10 and
+       e01)

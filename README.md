@@ -78,10 +78,11 @@ run r10 in both modes (func and shift) at SS, TT and FF: SIGNOFF FAIL, with
   121.1 ps of slew at TT against 60 ps.
 - `electrical`: synthesis gives every constant-zero register input one low
   tie cell; two of its 25 loads see 327 ps of slew at SS (349 ps at FF)
-  against 320 ps. The ECO stage splits the tie net (`make final ECO=1`), but
-  its detailed route restarts from the router's first pass over the whole
-  block and did not finish inside its 30-minute limit in run r10, so the
-  default flow skips it.
+  against 320 ps. The ECO stage splits the tie net and gives the register
+  its own clock buffer (`make final ECO=1`). In run e01 it routed only the
+  nets it changed and cleared both slews on the flow's own parasitics (12.5
+  ps at that clock pin at TT, no pin over 320 ps), but sign-off has not run
+  on its result, and the default flow still skips it.
 
 Not applicable in this run: `antenna` (ASAP7 has no antenna rules),
 `frozen`, `rebuilt`, `faults` (none configured), `levels` (the design is one
@@ -135,6 +136,7 @@ Icarus Verilog and KLayout, all on the build machine, and the ASAP7 kit in
 | `make mutants` | the mutant runs |
 | `make model` | the Murphi ordering models (outside CI) |
 | `make final` | the back end to GDS, SPEF at SS and FF, the clock report and a layout picture (about 2 hours on 8 threads, most of it detailed route); `ECO=1` adds the ECO stage |
+| `make eco` | the ECO stage on the routed database, then its extraction and timing report (about 25 minutes on 4 threads, run e01) |
 | `make handoff` | the hand-off views in `build/blt/handoff` |
 | `make scan-flush`, `make reset-x` | scan flush and four-state reset on the final netlist, each with a `-bad` target |
 | `make clock-final` | skew, insertion delay and bank clock offsets at SS and FF on the final database; fails on a bank under 45 ps at FF |
@@ -156,8 +158,8 @@ Open:
 
 - Sign-off fails on two items (`signoff/pending`): the clock slew at
   `u_blit.u_filter_west.product_valid` and the slew on the low tie net.
-  Both need a small ECO; the ECO stage as it stands reroutes the whole block
-  and has not finished inside its limit (run r10).
+  The ECO stage clears both on the flow's parasitics (run e01). Fill, the
+  final views and sign-off have not yet run with `ECO=1`.
 - Banks 0 and 4 come 44.2 and 40.3 ps ahead of the register mean at FF,
   under the 45 ps of R11; sign-off's hold at their pins is met.
 - Hold slack at FF is +0.24 ps, with no margin left for a later change.
