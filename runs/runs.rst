@@ -143,3 +143,25 @@ from synthesis, without the eight SRAMs (11,007 um2 by their Liberty).
      - +2.31 ps (flow, extracted)
      - not reported by the incremental global route
      - 0 router markers after the second pass
+   * - :doc:`r11_outline_clock`
+     - 2422a2b to 3d969ce, RTL of 168bb9e
+     - 2
+     - global route, stopped there to judge the floorplan and clock changes
+     - 53,401
+     - 6,666
+     - -14.4 (global route)
+     - -0.13
+     - +5.0 ps (global route)
+     - 0
+     - not routed
+   * - :doc:`r12_closure`
+     - a962e18 to 0310f82, built in a clean clone
+     - 2
+     - GDS with the ECO stage, and a whole sign-off run
+     - 51,645
+     - 6,520
+     - see the run record
+     - see the run record
+     - see the run record
+     - 0
+     - 0 router markers
