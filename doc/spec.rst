@@ -621,8 +621,8 @@ floorplan script rounds the width to four sites (0.216 um) and the height to
 the 2.16 um period at which rows (0.27 um) and M4 tracks (0.048 um) line up,
 so that the macro pins land on tracks. The die adds 2.16 um on the west and
 east and 3.24 um on the north and south. From the first synthesis run the
-cells are 6,548 um2 at two lanes (run r01), and the core is 215.35 x 180.36 um
-(run r04).
+cells are 6,548 um2 at two lanes (run r01). In run r12 the core is
+217.296 x 178.200 um and the die 221.616 x 184.680 um.
 
 Two macros stacked in a column need 168 um plus their halos, so the height must
 stay above about 172 um. Synthesis must therefore give at least about
@@ -775,7 +775,8 @@ from a run.
      - Note
    * - A1, request register to macro pin
      - about 610 ps
-     - about 790 ps placed (run r04 and after, ideal clocks)
+     - about 620 ps routed from clock pin to macro pin, 58.9 ps of slack
+       (run r12, SS, extracted)
      - 888.8 less 25 uncertainty, 100 early clock and 50 setup, derated,
        less 65
    * - G1, macro output to window register
@@ -796,7 +797,8 @@ from a run.
      - Same capture as A1
    * - F1W to F2a, wire around the keep-out
      - about 335 ps
-     - met in run r10, whose worst path has 7.6 ps of slack
+     - met in run r12, whose worst path has 141.2 ps of slack at SS with
+       extracted parasitics
      - What F2a's logic leaves. No register may be added here at two
        lanes (see Pipeline)
 
