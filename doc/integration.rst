@@ -186,11 +186,11 @@ Clock and reset
 ``clk`` is the only clock. It runs at 1.125 GHz (888.8 ps at SS, 0.63 V,
 100 C) in functional mode and at 200 MHz in scan shift. The block builds its
 own tree from the ``clk`` pin. The insertion delay from the pin to the mean
-register arrival is 329.5 ps at SS and 203.0 ps at FF (run r10, extracted),
+register arrival is 331.8 ps at SS and 201.9 ps at FF (run r12, extracted),
 and the Liberty views include it. The core's tree must deliver ``clk`` to the
 block's pin early by that amount so that the block's registers meet the
-neighbors' registers at the mean. The SRAMs inside are clocked 66.9 to 106.5 ps
-ahead of the registers at SS (run r10), which stays inside the block.
+neighbors' registers at the mean. The SRAMs inside are clocked 91.9 to 113.8 ps
+ahead of the registers at SS (run r12), which stays inside the block.
 
 ``rst_n`` is synchronous and active low, sampled on ``clk``, and is timed
 like any other input. The block has one clock domain, so a reset resets all
@@ -234,10 +234,11 @@ to its centre line than the layer's spacing plus half its width.
 
 .. include:: generated/keepout.rst
 
-In run r10, 128 signal nets cross on M6 and 27 on M7. Among them are 15 read
-data nets of banks 2 and 3 and two clock nets (``clknet_leaf_10_clk`` on both
-layers and one gated clock on M6). Most of the rest are nets that timing
-repair buffered and named itself. A pair of M6 straps, one ``VDD`` and one
+In run r12, 103 signal nets cross on M6 and 16 on M7, 105 nets in all.
+Among them are 19 read data nets of bank 3, one clock net
+(``clknet_4_3__leaf_clk`` on M7) and one clock gate enable on M6
+(``u_blit.u_gather_west.g_window[0].u_gate.enable``). Most of the rest (69)
+are nets that timing repair buffered and named itself. A pair of M6 straps, one ``VDD`` and one
 ``VSS``, crosses the hole every 5.4 um. Two pairs of M7 straps and one pair
 each of M8 and M9 cross it as well.
 
@@ -249,13 +250,13 @@ with a supply of its own needs that supply brought in from the core on M8 or
 M9 between our straps, and down through free M7 and M6 tracks over the hole.
 
 The monitor's signals can leave the hole upwards. M7 carries few of our wires
-near the hole, and in run r10 about 293 of its tracks run free from the hole
+near the hole, and in run r12 about 316 of its tracks run free from the hole
 to the north edge and to the south edge. M8 and M9 carry only our straps, so
 their tracks between the straps are free across the whole block. M6 is the
-busy layer: only about 20 of its tracks are free from the hole to either the
+busy layer: only about 30 of its tracks are free from the hole to either the
 west or the east edge, so the signals should not leave sideways on M6.
 
-The free tracks are those of run r10. Our flow reserves none of them, so every
+The free tracks are those of run r12. Our flow reserves none of them, so every
 new routing run can move or take them. The following has to be agreed with
 core integration before the release:
 
@@ -309,8 +310,8 @@ has only an inverted output, and each flop's ``QN`` drives the next flop's
 ``SI`` with no inverter between them, so a chain inverts when it holds an odd
 number of flops. A tester takes the lengths from the file that belongs to the
 delivered netlist, because they can move by one between placements. In the
-database of run r10 (8,436 flops) chains 3, 7, 11 and 15 hold 528 flops and
-do not invert, and the other 12 hold 527 and invert.
+database of run r12 (8,263 flops) chains 2, 4, 6, 9, 11, 13 and 15 hold 517
+flops and invert, and the other 9 hold 516 and do not invert.
 
 ``scan_en`` is timed with a multicycle of 5 cycles, so it may change only
 while the clock is stopped, at least 5 shift-clock cycles (25 ns) after the
