@@ -64,7 +64,7 @@ clock-to-output and hide hold misses in the core. The constraints are those of
 ``blt.sdc`` less its ``set_driving_cell`` lines, because the tool adds each
 driver's delay to the arcs while the core times its own drivers. The pin
 capacitances are the block's own and leave out the 5 and 10 fF outside loads
-of the SDC (``clk`` has 2.77 fF in the SS model of run r10). The clock is
+of the SDC (``clk`` has 14.39 fF in the SS model of run r12). The clock is
 propagated through the block's tree and ``scan_en`` is held low, so
 ``scan_en`` has no arc. Inputs have setup and hold checks against ``clk`` at
 the pin, which include the insertion delay given by the clock-tree arcs of
@@ -95,26 +95,27 @@ bank's typical view and ``blt.sdc``. It fails on any warning, on a loaded net
 without parasitics and on an unconstrained endpoint, and reports the slack,
 which the sign-off command judges.
 
-.. list-table:: Hand-off views of run r10 timed in OpenSTA (estimates)
+.. list-table:: Hand-off views of run r12 timed in OpenSTA (estimates)
    :header-rows: 1
 
    * - Corner
      - Worst setup slack
      - Worst hold slack
    * - SS
-     - +7.42 ps
-     - +6.56 ps
+     - +13.71 ps
+     - +10.45 ps
    * - FF
-     - +178.85 ps
-     - -0.06 ps
+     - +195.51 ps
+     - +3.09 ps
 
 Paths to and from the banks are timed with the SRAM's typical-only view under
 a 10% derate, so every figure of the table is an estimate. No port path passes
-through a bank. The hold miss at FF is on ``scan_in[7]`` into the first
-register of chain 7, where the SDC's minimum input delay of 0 ps at the mean
-clock arrival meets a register clocked 19 ps after the mean. A real driver at
-the top adds its own clock-to-output, but there is no margin. Sign-off, with
-its own extraction, gives +0.24 ps for hold at FF in run r10.
+through a bank. The worst hold path at FF is on ``pb_data[69]`` into its
+backend write entry, where the SDC's minimum input delay of 0 ps at the
+reference clock pin meets a register clocked 36 ps after that pin. The port's
+hold buffer covers it with 3.09 ps to spare. A real driver at the top adds
+its own clock-to-output, but there is little margin. Sign-off, with its own
+extraction, gives +3.59 ps for hold at FF in run r12.
 
 ``make handoff-check-bad`` (an SS model without ``cmd_valid``),
 ``make handoff-check-hole-bad`` (an abstract obstructed over the hole on M3)
