@@ -291,9 +291,9 @@ and the logic at the activity of the sustained workload.
    * - Figure
      - Value
    * - Power at the sustained workload
-     - 79.1 mW at TT, 49.7 mW of it in the banks (run r10)
+     - 79.9 mW at TT, 49.6 mW of it in the banks (run r12)
    * - Worst static drop
-     - 1.15% (8.0 mV) of the supply, fed over the M9 pins (run r10)
+     - 1.03% (7.2 mV) of the supply, fed over the M9 pins (run r12)
 
 Scan
 ----

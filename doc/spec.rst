@@ -847,8 +847,8 @@ Static IR drop must stay within 3% of the supply on each rail, counting 3 mW
 for each SRAM at one access a cycle (24 mW for the eight) plus the logic power
 of the sustained workload. At the typical 0.7 V of the sign-off power analysis
 that is 21 mV. The whole 3% is the block's share at its M9 pins until
-integration splits it with the level above. The measured drop is 1.15%
-(8.0 mV) at 79.1 mW (run r10).
+integration splits it with the level above. The measured drop is 1.03%
+(7.2 mV) at 79.9 mW (run r12).
 
 Flops and clock buffers are LVT. Logic is mapped from the LVT, RVT and SLVT
 libraries together, and SLVT may make up at most 32% of the cells, counted on
