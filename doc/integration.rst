@@ -239,9 +239,9 @@ In run r12, 103 signal nets cross on M6 and 16 on M7, 105 nets in all.
 Among them are 19 read data nets of bank 3, one clock net
 (``clknet_4_3__leaf_clk`` on M7) and one clock gate enable on M6
 (``u_blit.u_gather_west.g_window[0].u_gate.enable``). Most of the rest (69)
-are nets that timing repair buffered and named itself. A pair of M6 straps, one ``VDD`` and one
-``VSS``, crosses the hole every 5.4 um. Two pairs of M7 straps and one pair
-each of M8 and M9 cross it as well.
+are nets that timing repair buffered and named itself. A pair of M6 straps,
+one ``VDD`` and one ``VSS``, crosses the hole every 5.4 um. Two pairs of M7
+straps and one pair each of M8 and M9 cross it as well.
 
 The monitor's supply can come from our grid. A monitor that runs on the core
 supply can take ``VDD`` and ``VSS`` from the M6 straps right above it, with
