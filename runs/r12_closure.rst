@@ -77,3 +77,61 @@ The worst path at global route runs from a backend write entry into the
 held-write clock gates' enables
 (``u_control.u_backend.u_writes.entry[136]`` to
 ``u_control_u_backend_u_held_gate_u_icg_split1/ENA``).
+
+Detailed route, ECO and sign-off
+--------------------------------
+
+Detailed route took 4,492 s on 8 threads and 26.0 GB, from 13,797 markers
+after the first pass to 1,785, 1,087 and finally 0. On the flow's own
+extraction setup was +13.9 ps at SS, but hold at FF was -9.32 ps (TNS
+-61.4 ps), on port inputs into registers clocked up to 38 ps after the
+reference (``scan_in[8]`` to ``u_blit.u_sequencer.prepared_lane_step[4]``).
+A sign-off run on that database failed ``slack`` (hold -9.0 ps at FF, -3.3 ps
+at TT) and ``electrical`` (11 clock-gate enables of the store beat buffer at
+up to 331 ps against 320), and passed ``routing`` and ``drc``.
+
+The ECO stage (run record e01, made the default by commit d1a887e) repaired
+those on the extracted parasitics and routed only the nets it changed: 282
+nets lost their wires and 287 were new. Its route took 1,034 s and 22.2 GB,
+left 18 markers on 24 nets, and the second pass took them to 0. No register
+clock pin needed a buffer of its own.
+
+.. list-table:: Run r12 before and after the ECO stage
+   :header-rows: 1
+
+   * - Figure
+     - Routed
+     - After the ECO
+   * - Setup at SS, flow extraction
+     - +13.9 ps
+     - +13.6 ps
+   * - Hold at FF, flow extraction
+     - -9.32 ps
+     - +3.59 ps
+   * - Sign-off ``slack``
+     - 32 of 36, hold -9.0 ps at FF
+     - 36 of 36, hold +3.6 ps at FF
+   * - Sign-off ``electrical``
+     - 11 of 13
+     - 13 of 13
+   * - Sign-off ``routing``, ``drc``
+     - pass
+     - fail, 19 and 9 corner-spacing markers
+
+The whole sign-off run (``make signoff SIGNOFF_FLAGS=--record``) gave::
+
+    FAIL  routing      4 of 6 items passed
+            fail rules/Corner_Spacing/M2: 10 ... _02006_ and _07926_ at 85.165 119.475 um ...
+            fail rules/Corner_Spacing/M3: 9 ...
+    FAIL  drc          3 of 5 items passed
+            fail rule/M2.S.6: 5 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+            fail rule/M3.S.6: 4 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+    SIGNOFF FAIL blt (not signed off): 26 passed; failed: routing, drc
+
+The markers lie on nets the ECO routed, next to held wires, which the ECO's
+router reads as special nets and does not check for corner spacing. A second
+ECO pass that releases the marked nets' neighbours as well is the next
+step; it was not run. Clock skew on port paths was 35.4 ps, clock slew 19.0
+ps, power 79.9 mW and IR drop 1.03%. The project's checks (scan flush,
+four-state reset, shift timing, floorplan, SLVT 5.9%, bank clock offset
+55.8 to 67.5 ps at FF, hand-off views) passed on the final database.

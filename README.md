@@ -6,106 +6,88 @@ buffer. It holds eight 32 x 32 tile slots in eight single-port SRAM banks
 takes pixel backend writes, and magnifies (1x to 4x), flips and converts one
 color attachment into another with bilinear filtering in two lanes, two
 destination pixels a clock. It is built as one flat ASAP7 hard macro at
-1.125 GHz. The design is routed to GDS and has had a whole sign-off run,
-which it does not yet pass: SIGNOFF FAIL on one clock pin's slew and two
-register inputs' slew, with every other check passed (run r10).
+1.125 GHz.
 
-![Routed blt, run r10](runs/images/final_r10.png)
+Release 1.0 is commit d1a887e and run r12, and it is **not signed off**. The
+whole sign-off run on run r12's GDS gave SIGNOFF FAIL: 26 checks passed, and
+`routing` and `drc` failed on 19 corner-spacing markers on M2 and M3 (9 in
+the deck's judged windows), all on nets that the ECO stage routed. Timing,
+hold, clocks, electrical, IR drop, LVS, equivalence, the bench, coverage and
+mutants passed. The misses are listed in `signoff/pending`.
 
-Final routed database of run r10 (scripts of commit c060918): the eight
-banks in two mirrored double columns on the west and east edges, the logic
-between them, and the monitor keep-out left of centre, which only signals on
-M6 and M7 and the supply grid above M5 cross.
+![Routed blt, run r12](runs/images/final_r12.png)
+
+Final routed database of run r12 (built in a clean clone, commit d1a887e):
+the eight banks in two mirrored double columns on the west and east edges,
+the logic between them, and the monitor keep-out at 40% of the die's width
+and 55% of its height, which only signals on M6 and M7 and the supply grid
+above M5 cross.
 
 ## Targets and results
 
-Figures come from run r10: the flow from a fresh synthesis to GDS on the
-scripts of commits 12396a1 to c060918 (the RTL of commit 168bb9e), and the
-whole sign-off run on its final database (`signoff run signoff/blt.toml
---record`, recorded in `runs/signoff.csv`). Sign-off extracts its own
-parasitics; "flow" figures come from the flow's own reports.
+Figures come from run r12, built in a clean clone of commit 382e669. The
+tree script fix of commit 7ef7b3e was pulled in before the tree stage ran
+again, and the ECO stage of commit 0310f82 before it ran, and
+`make signoff SIGNOFF_FLAGS=--record` ran at commit d1a887e, which changed
+no stage input (run record r12). Sign-off extracts its own parasitics, and
+its figures are recorded in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock | 888.8 ps at SS (0.63 V, 100 C), setup 25 ps, hold 8 ps, hold also at FF | setup +7.6 ps at SS; hold +6.8 ps at SS, +3.8 ps at TT, +0.24 ps at FF, in both modes | sign-off `slack`, 36 of 36 items | met |
-| SRAM clock | at least 45 ps ahead of the register mean at FF (R11) | 40.3 to 62.9 ps at FF, 66.9 to 106.5 ps at SS; banks 0 and 4 at 44.2 and 40.3 ps | `scripts/clock_report.tcl` (`make clock-final`), extracted | open: banks 0 and 4; hold at every bank pin met in sign-off |
-| Clock skew | registers on port paths within 5% of the period | 30.3 ps at SS, 25.4 at TT, 22.5 at FF (limit 44.4); all registers 54.6 ps at SS, 45.9 at FF | sign-off `clocks`, `scripts/clock_report.tcl` | met |
-| Clock slew | 60 ps at a register clock pin at TT (sign-off) | 121.1 ps at one pin, `u_blit.u_filter_west.product_valid` | sign-off `clocks` | open: one pin |
-| Electrical | Liberty's 320 ps slew | 2 pins at 327 ps at SS, 4 at FF up to 349 ps, all on one tie net | sign-off `electrical` | open |
-| Insertion delay | none stated | register mean 329.5 ps at SS, 248.7 ps at TT, 203.0 ps at FF | sign-off `clocks` figures, `scripts/clock_report.tcl` | reported |
-| Scan shift | 200 MHz, 16 chains | 16 chains of 527 or 528 flops; flush and four-state reset pass on the final netlist, and both checks fail on their bad inputs | `make scan-flush`, `make reset-x` and their `-bad` targets | met |
-| Size | about 50,000 cells, LANES 2 to 4 | 52,914 cells after synthesis at LANES = 2 (`make synth` at f82d0dc; 77,052 at 4 in r01); 60,872 placed cells in the final database of r10 | runs r01, r10 | closed: LANES = 2 |
-| Vt | SLVT at most 32% of cells | 5.7% of final cells (3,482 SLVT, 54,192 LVT, 3,198 RVT) | `make final-vt` | met |
-| Outline | 1.2:1, 46% starting utilization | core 216.000 x 180.360 um (1.198:1), 45.95% at floorplan, 51.3% final | `make final-floorplan`, sign-off `placement` | frozen at RTL freeze |
-| Keep-out | 20 x 20 um hole, 2 um halo, at 40% / 55%; no cells, no M1 to M5 | hard blockage and M1 to M5 blockages, no cell or supply shape inside | `make final-floorplan`, `make handoff-check` | met |
+| Core clock | 888.8 ps at SS (0.63 V, 100 C), setup 25 ps, hold 8 ps, hold also at FF | setup +13.6 ps at SS; hold +10.7 ps at SS, +8.4 ps at TT, +3.6 ps at FF, in both modes | sign-off `slack`, 36 of 36 items | met |
+| SRAM clock | at least 45 ps ahead of the register mean at FF (R11) | 55.8 to 67.5 ps at FF, 91.9 to 113.8 ps at SS | `make clock-final`, extracted | met |
+| Clock skew | registers on port paths within 5% of the period | 35.4 ps (limit 44.4); all registers 63.7 ps at SS, 39.3 at FF | sign-off `clocks`, `scripts/clock_report.tcl` | met |
+| Clock slew | 60 ps at a register clock pin at TT | 19.0 ps; 26.7 ps before routing | sign-off `clocks`, `scripts/clock_slew.tcl` in the tree stage | met |
+| Electrical | Liberty's 320 ps slew | no pin over | sign-off `electrical`, 13 of 13 items | met |
+| Insertion delay | none stated | register mean 331.8 ps at SS, 248.3 ps at TT, 201.9 ps at FF | sign-off `clocks` | reported |
+| Scan shift | 200 MHz, 16 chains | 16 chains of 516 or 517 flops (8,263 flops); flush, four-state reset and shift-mode timing of every scan input pass on the final netlist, and each check fails on its bad input | `make scan-flush`, `make reset-x`, `make shift-timing` | met |
+| Size | about 50,000 cells, LANES 2 to 4 | 51,637 cells after synthesis at LANES = 2 (77,052 at 4 in r01); 59,646 placed cells | sign-off `size`, `placement` | closed: LANES = 2 |
+| Vt | SLVT at most 32% of cells | 5.9% (3,500 SLVT, 52,540 LVT, 3,606 RVT) | `make final-vt` | met |
+| Outline | 1.2:1, 46% starting utilization | die 221.616 x 184.680 um (1.2000:1, 40,928 um2, goal at most 41,165), core 217.296 x 178.200 um, 45.85% at floorplan, 51.3% final | `make final-floorplan`, sign-off `placement`, `goals` | met |
+| Keep-out | 20 x 20 um hole, 2 um halo, at 40% / 55% of the die; no cells, no M1 to M5 | hard blockage and M1 to M5 blockages centered at 88.646, 101.574 um; the abstract is open there on M1 to M5 | `make final-floorplan`, `make handoff-check` | met |
 | Edges | cmd, cpl, pb west; ld, st east | pins on their edges | `make final-floorplan` | met |
-| Layers | signals M1 to M7, M8 and M9 power | no signal above M7; 0 router markers | sign-off `routing` | met |
-| Static IR drop | 3% per rail, 3 mW per SRAM | 1.15% (8.0 mV), fed over the block's M9 pins | sign-off `ir` | met |
-| Power | reported | 79.1 mW at the workload, 49.7 mW of it in the banks | sign-off `power` | reported |
-| DRC, LVS | kit deck clean; pins on their nets | 0 judged markers (88 of 437 windows drawn); LVS by trace, no device extraction | sign-off `drc`, `lvs` | met |
-| Sustained workload | at least 875 permille of peak | 998 permille | sign-off `bench`, `goals` | met |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%) and 18 of 20 (90.0%); the four survivors are in run record b02 | sign-off `mutants` | met |
+| Layers | signals M1 to M7, M8 and M9 power | no signal above M7 | sign-off `routing` | met |
+| Routing | no router marker | 0 markers from the router; sign-off finds 19 corner-spacing markers on M2 and M3 | sign-off `routing` | open |
+| DRC, LVS | kit deck clean; pins on their nets | DRC 9 markers of M2.S.6 and M3.S.6 in 88 of 437 windows; LVS by trace passes | sign-off `drc`, `lvs` | DRC open, LVS met |
+| Static IR drop | 3% per rail, 3 mW per SRAM | 1.03% (7.2 mV), fed over the block's M9 pins | sign-off `ir` | met |
+| Power | reported | 79.9 mW at the workload, 49.6 mW of it in the banks | sign-off `power` | reported |
+| Sustained workload | at least 875 permille of peak | 998 permille; a backend fill beside blits of other attachments 993 | sign-off `bench`, `goals` | met |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%) and 18 of 20 (90.0%); survivors in run record b02 | sign-off `mutants` | met |
 | Coverage | 90% of lines and branches | 99.83% of lines, 99.38% of branches | sign-off `coverage`, in CI | met |
 | Equivalence, RTL proof, structure, crossings, gatesim | sign-off checks | pass on the final netlist | sign-off | met |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF FAIL: 26 checks pass, `clocks` and `electrical` fail, each on one net | run r10 | open |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF FAIL: 26 checks pass, `routing` and `drc` fail on corner spacing | run r12 | open |
 
-## RTL freeze
+## RTL changes after the freeze
 
-The RTL is frozen at commit 7e5c28c. The RTL files have not changed since
-commit 168bb9e, and no run since then has called for a change: the misses
-that remain lie in the clock tree and the tie cells, not in the logic. The
-outline that the freeze fixes, measured on the floorplan by
-`make check-floorplan` and the database (runs r09 and r10 give the same):
-
-| Figure | Value |
-|---|---|
-| Die | 220.320 x 186.840 um, 41,164.6 um2 |
-| Core | 216.000 x 180.360 um, 38,957.8 um2 (1.198:1) |
-| Starting utilization | 45.95% (synthesized cells and banks over the core) |
-
-The die is 1.179:1, because the rows leave 2.16 um at the west and east
-edges and 3.24 um at the south and north. After freeze an RTL change needs
-a reason from a report, a review or a failing test.
+The RTL was frozen at commit 7e5c28c. Since then it has changed for reasons
+from a review, a failing test or a report, each in doc/design_review.rst or a
+run record: the review's faults D1 and D2 (a command waits only for older
+commands and backend writes on its own locations, each unit starts its
+oldest startable command, and a dropped backend write hands the writer's
+turn back), 27 registers with a constant input removed (R26), and the
+command, load and store beat buffers rebuilt as pointer FIFOs, so that a
+late port handshake no longer reaches every data bit or a clock gate's
+enable (run r12). The outline was recomputed on the die rather than the
+core (run r11).
 
 ## Sign-off status
 
-The whole `signoff run signoff/blt.toml` ran on the routed, scanned GDS of
-run r10 in both modes (func and shift) at SS, TT and FF: SIGNOFF FAIL, with
-26 checks passed and two failed, both listed in `signoff/pending`:
+The whole `signoff run signoff/blt.toml --record` ran on run r12's routed,
+scanned GDS in both modes at SS, TT and FF: SIGNOFF FAIL, 26 checks passed,
+`routing` and `drc` failed. The markers are corner-to-corner spacing on M2
+and M3, on nets that the ECO stage routed against the held wires of the rest
+of the block. The same sign-off run on the database before the ECO passed
+both `routing` and `drc`, and failed only on hold at FF (-9.0 ps, port
+inputs into registers clocked late) and on ICG enable slew (331 ps against
+320), which the ECO then repaired. Not applicable: `antenna` (ASAP7 has no
+antenna rules), `frozen`, `rebuilt`, `faults` and `levels` (one level, no
+hardened partitions). `signoff run --release` was not run, since the
+release bars allow nothing open.
 
-- `clocks`: one register clock pin, `u_blit.u_filter_west.product_valid`,
-  hangs straight on an upper tree net 60 um from its buffer and sees
-  121.1 ps of slew at TT against 60 ps.
-- `electrical`: synthesis gives every constant-zero register input one low
-  tie cell; two of its 25 loads see 327 ps of slew at SS (349 ps at FF)
-  against 320 ps. The ECO stage splits the tie net (`make final ECO=1`), but
-  its detailed route restarts from the router's first pass over the whole
-  block and did not finish inside its 30-minute limit in run r10, so the
-  default flow skips it.
-
-Not applicable in this run: `antenna` (ASAP7 has no antenna rules),
-`frozen`, `rebuilt`, `faults` (none configured), `levels` (the design is one
-level, with no hardened partitions, so flat timing across a hierarchy does
-not apply), and `record`, which wrote `runs/signoff.csv` (generated by
-`make signoff SIGNOFF_FLAGS=--record`) for later runs to be held to.
-
-The same `make signoff` from a fresh clone, started at commit ee7d940 and
-finished at d825562 (run record r10), rebuilt the same layout. Its DEF equals
-run r10's apart from the header date, and its netlist is identical. With the
-rows of `signoff/pending` its verdict was SIGNOFF OPEN: 27 checks passed,
-among them `record` against `runs/signoff.csv`, and `clocks` and
-`electrical` were open. `make signoff` exits non-zero there, because
-`make clock-final` fails on the R11 row.
-
-The project's own checks on the final database: scan flush and four-state
-reset pass on the final netlist, `make final-floorplan`, `make final-vt` and
-`make handoff-check` pass, and each has a bad-input target that was seen to
-fail. `make shift-timing`, on the sign-off outputs for run r10's layout,
-finds all 8,436 scan flop inputs and the 16 scan outputs timed for setup
-and hold in the shift mode at SS and FF, each path starting at the flop
-ahead in its chain. The worst hold slack on a scan input there is +7.9 ps at
-SS and +0.24 ps at FF. `make clock-final` fails on banks 0 and 4 (R11),
-listed as a project row in `signoff/pending`.
+The project's own checks on the final database pass: scan flush,
+four-state reset, shift-mode timing of all 8,263 scan inputs, the floorplan
+and keep-out, SLVT share, bank clock offset and the hand-off views, and each
+has a bad-input target that was seen to fail.
 
 ## Layout of the repository
 
@@ -134,40 +116,39 @@ Icarus Verilog and KLayout, all on the build machine, and the ASAP7 kit in
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the landing checks: lock, bench, coverage and mutants, the flow through placement, the early sign-off on the placed database, the floorplan, scan and SLVT checks |
-| `make place` | synthesis to the placed database in `build/blt/` (about 4 minutes on 8 threads, run r10) |
-| `make bench` | the ten testbench runs on the RTL through `signoff` |
+| `make place` | synthesis to the placed database in `build/blt/` (about 4 minutes on 8 threads, run r12) |
+| `make bench` | the fifteen testbench runs on the RTL through `signoff` |
 | `make mutants` | the mutant runs |
 | `make model` | the Murphi ordering models (outside CI) |
-| `make final` | the back end to GDS, SPEF at SS and FF, the clock report and a layout picture (about 2 hours on 8 threads, most of it detailed route); `ECO=1` adds the ECO stage |
+| `make final` | the back end to GDS with the ECO stage, SPEF at SS and FF, the clock report and a layout picture (about 2 hours 15 minutes on 8 threads in run r12, 75 minutes of it detailed route); `ECO=0` leaves the ECO stage out |
+| `make eco` | the ECO stage alone, with its result extracted and timed at SS and FF |
 | `make handoff` | the hand-off views in `build/blt/handoff` (GDS, LEF, SS and FF Liberty, netlist with and without fill and taps, SS and FF SPEF, SDC) |
 | `make handoff-check` | reads every view back, including OpenSTA timing at SS and FF; `handoff-check-bad`, `-hole-bad` and `-empty-bad` must see it fail |
 | `make pin-table RUN=NAME`, `make keepout-table RUN=NAME` | the pin, bank and monitor hole tables in `doc/generated` from the final database of run NAME |
 | `make scan-flush`, `make reset-x` | scan flush and four-state reset on the final netlist, each with a `-bad` target |
 | `make shift-timing` | every scan input and scan output timed in sign-off's shift mode at SS and FF, with a `-bad` target |
 | `make clock-final` | skew, insertion delay and bank clock offsets at SS and FF on the final database; fails on a bank under 45 ps at FF |
-| `make signoff` | the whole design from its sources, the sign-off command and the project's checks, including `make clock-final` (about 3 hours, outside CI); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the whole design from its sources, the sign-off command and the project's checks, including `make clock-final`, the shift timing and the hand-off checks (about 3 hours, outside CI); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
 The test command is `bash .ci/run`.
 
 ## Open
 
-Closed: the specification, interface and review table, the ordering models,
-the reference model, the RTL at full size and its freeze, the testbench with
-the workload figure, coverage and mutants in CI, the constraints, the flow
-from synthesis to GDS with no router marker, the clock tree with split clock
-gates and early bank branches, scan, the hand-off views, and a whole
-sign-off run on the routed GDS (run r10), whose setup, hold, IR drop, DRC,
-LVS, equivalence and RTL proof pass.
+Closed: the review's cases D1 to D3 with their tests, the outline at 1.2:1 on
+the die, the tie cells, the clock-pin slew, the bank clock offset (R11), the
+hold and slew misses of run r10, an ECO stage that routes only the nets it
+changed, the hand-off views with the abstract open over the monitor hole,
+and the pin, bank and keep-out tables generated from run r12.
 
 Open:
 
-- Sign-off fails on two items (`signoff/pending`): the clock slew at
-  `u_blit.u_filter_west.product_valid` and the slew on the low tie net.
-  Both need a small ECO; the ECO stage as it stands reroutes the whole block
-  and has not finished inside its limit (run r10).
-- Banks 0 and 4 come 44.2 and 40.3 ps ahead of the register mean at FF,
-  under the 45 ps of R11; sign-off's hold at their pins is met.
-- Hold slack at FF is +0.24 ps, with no margin left for a later change.
-- The tie cells should be split at placement rather than by the ECO, and the
-  net renaming of the final stage belongs in the scan stitching stage; both
-  change placement, so they wait for the next full run.
+- Sign-off fails on 19 corner-spacing markers that the ECO stage's route
+  leaves (`signoff/pending`). The ECO's router sees the held wires as special
+  nets and does not flag corner spacing to them. A second ECO pass that
+  reroutes the marked nets with their neighbours released, then a new
+  sign-off run, is the next step.
+- Release 1.0 goes out from run r12's database without SIGNOFF PASS, and
+  `signoff run --release` has not been run.
+- The worst setup path after global route ran into the backend's held-write
+  clock gates (-12.4 ps before extraction, met at sign-off); an enable that
+  comes from a register would give it room.
