@@ -135,3 +135,35 @@ step; it was not run. Clock skew on port paths was 35.4 ps, clock slew 19.0
 ps, power 79.9 mW and IR drop 1.03%. The project's checks (scan flush,
 four-state reset, shift timing, floorplan, SLVT 5.9%, bank clock offset
 55.8 to 67.5 ps at FF, hand-off views) passed on the final database.
+
+Report excerpts
+---------------
+
+From run r12's final database (build of commit d1a887e). Worst setup
+endpoints at SS on the flow's extraction (``reports/final_timing_slow.rpt``)::
+
+    u_control.u_store.u_beats.read_pointer[0]$_SDFFE_PN0P_/QN  st_data[29] (output)   13.57
+    u_control.u_store.u_beats.read_pointer[0]$_SDFFE_PN0P_/QN  st_data[27] (output)   14.92
+    u_blit.u_group_pipe.source_format_2[1]$_DFF_P_/QN  u_blit.u_gather_west.taps[59]$_DFF_P_/D   24.90
+
+Global route congestion (``reports/global_route.rpt``, before the ECO)::
+
+    Layer   Resource   Demand   Usage (%)   Overflow
+    M2        508241   184018     36.21%    0
+    M3        771819   242756     31.45%    0
+    M4        778986   161472     20.73%    0
+    M6        761986   204371     26.82%    0
+    Total    4469051   958374     21.44%    0
+
+Utilization and keep-out (``make final-floorplan``)::
+
+    PASS utilization: 45.86% at floorplan (46 +- 0.5)
+    PASS aspect: die 221.616 x 184.680 um, 1.2000:1 (core 217.296 x 178.200 um)
+    PASS keepout_placement: 24 um hard blockage centered at 88.646 101.574 wanted, found centers {88.646 101.574}
+    PASS keepout_cells: 0 cells inside
+
+Vt mix (``make final-vt``)::
+
+    PASS vt_share: SLVT 3500, LVT 52540, RVT 3606 of 59646 cells: SLVT 5.9% (limit 32.0%)
+
+Final utilization from sign-off ``placement`` was 51.3%.
