@@ -174,21 +174,32 @@ $(FLOW_DIR)/5_2_route.spef: $(FLOW_DIR)/5_2_route.odb flow/extract.tcl
 
 # The ECO stage, on the routed database: tie split, clock pin buffers and
 # repair, then a route of the changed nets alone, with every other wire held
-# (run e01). Nets in markers of the first route pass are routed again in a
-# second. ECO=0 takes the routed database to fill unchanged;
-# ECO=1 (the default) puts the ECO stage between them.
+# (run e01). After each route pass the router's checker runs in a session of
+# its own on the tiles that the routed nets touch; nets in its markers between
+# two nets lose their wires and are routed in the next pass, up to
+# ECO_PASSES passes, and the check after the last one fails on any marker.
+# In the trial on run r12's database 35 nets took four passes (run e02).
+# ECO=0 takes the routed database to fill unchanged; ECO=1 (the default) puts
+# the ECO stage between them.
 ECO ?= 1
+ECO_PASSES = 6
 FILL_INPUT = $(if $(filter 1,$(ECO)),$(FLOW_DIR)/5_3_eco.odb,$(FLOW_DIR)/5_2_route.odb)
 
 $(FLOW_DIR)/5_3_1_eco_repair.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_2_route.spef flow/eco.tcl $(CONSTRAINTS)
 	$(call backend_stage,flow/eco.tcl,eco)
 
-$(FLOW_DIR)/5_3_2_eco_route.odb: private STAGE_TIMEOUT = 60m
-$(FLOW_DIR)/5_3_2_eco_route.odb: $(FLOW_DIR)/5_3_1_eco_repair.odb flow/eco_route.tcl
-	$(call backend_stage,flow/eco_route.tcl,eco_route,ECO_ROUTE_INPUT=$< ECO_ROUTE_OUTPUT=$@ ECO_ROUTE_AGAIN=1)
+# $(call eco_pass,N,INPUT,OUTPUT,AGAIN): route pass N from INPUT, then its
+# check, which writes OUTPUT
+define eco_pass
+$(FLOW_DIR)/5_3_2_eco_route_$(1).odb: private STAGE_TIMEOUT = 60m
+$(FLOW_DIR)/5_3_2_eco_route_$(1).odb: $(2) flow/eco_route.tcl
+	$$(call backend_stage,flow/eco_route.tcl,eco_route_$(1),ECO_ROUTE_INPUT=$$< ECO_ROUTE_OUTPUT=$$@)
 
-$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_2_eco_route.odb flow/eco_route.tcl
-	$(call backend_stage,flow/eco_route.tcl,eco_route_again,ECO_ROUTE_INPUT=$< ECO_ROUTE_OUTPUT=$@)
+$(3): $(FLOW_DIR)/5_3_2_eco_route_$(1).odb flow/eco_check.tcl
+	$$(call backend_stage,flow/eco_check.tcl,eco_check_$(1),ECO_CHECK_INPUT=$$< ECO_CHECK_OUTPUT=$$@ ECO_ROUTE_AGAIN=$(4))
+endef
+$(eval $(call eco_pass,1,$(FLOW_DIR)/5_3_1_eco_repair.odb,$(FLOW_DIR)/5_3_3_eco_check_1.odb,1))
+$(foreach pass,$(wordlist 2,$(ECO_PASSES),1 2 3 4 5 6 7 8 9),$(eval $(call eco_pass,$(pass),$(FLOW_DIR)/5_3_3_eco_check_$(shell expr $(pass) - 1).odb,$(if $(filter $(pass),$(ECO_PASSES)),$(FLOW_DIR)/5_3_eco.odb,$(FLOW_DIR)/5_3_3_eco_check_$(pass).odb),$(if $(filter $(pass),$(ECO_PASSES)),0,1))))
 
 # Timing of the ECO's result on its own extracted parasitics
 $(FLOW_DIR)/5_3_eco.spef: $(FLOW_DIR)/5_3_eco.odb flow/extract.tcl

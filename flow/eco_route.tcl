@@ -97,16 +97,28 @@ proc wire_shapes {wire} {
 }
 
 # Nets to route: those with guides and no wire
-set to_route 0
+set to_route {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getGuides]] > 0} {
-    incr to_route
+    lappend to_route $net
   }
 }
-puts "ECO: $to_route nets to route"
+puts "ECO: [llength $to_route] nets to route"
 set output $::env(ECO_ROUTE_OUTPUT)
+# The router's markers and the names of the routed nets, for the check
+# session (flow/eco_check.tcl)
 set marker_report $reports/[file rootname [file tail $output]]_drc.rpt
+set routed_list $reports/[file rootname [file tail $output]]_routed.txt
 file delete $marker_report
+set stream [open $routed_list w]
+foreach net $to_route {
+  puts $stream [$net getName]
+}
+close $stream
+if {![llength $to_route]} {
+  write_db $output
+  exit
+}
 
 # Held nets lose their guides for the run, since the router rejects guides of
 # a special net (DRT-0218)
@@ -135,11 +147,9 @@ puts "ECO: [dict size $held] routed nets held"
 # Access points come from the repair stage's pin_access. The router's own pin
 # access crashes on held nets when it writes their access points back
 # (updateDbAccessPoints).
-if {$to_route > 0} {
-  set start [clock seconds]
-  detailed_route -no_pin_access -output_drc $marker_report -droute_end_iter 30 -verbose 1
-  puts "ECO: detailed route [expr {[clock seconds] - $start}] s"
-}
+set start [clock seconds]
+detailed_route -no_pin_access -output_drc $marker_report -droute_end_iter 30 -verbose 1
+puts "ECO: detailed route [expr {[clock seconds] - $start}] s"
 
 # Held nets back to their own wires and guides
 dict for {net record} $held {
@@ -174,37 +184,6 @@ foreach net [$block getNets] {
 }
 if {$unrouted > 0} {
   utl::error FLW 75 "$unrouted nets without wires after the ECO route"
-}
-
-set markers 0
-set marker_nets {}
-if {[file exists $marker_report]} {
-  set stream [open $marker_report]
-  set text [read $stream]
-  close $stream
-  set markers [regexp -all -line {^\s*violation type:} $text]
-  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ {}} $name]]
-    }
-    if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $marker_nets $net] < 0} {
-      lappend marker_nets $net
-    }
-  }
-}
-puts "ECO route: $markers violations on [llength $marker_nets] nets"
-
-# A marker against a held wire stays, because the router may not move that
-# wire. With ECO_ROUTE_AGAIN=1 every net in a marker, held or not, loses its
-# wire and keeps its guides for the next pass.
-if {[info exists ::env(ECO_ROUTE_AGAIN)] && $::env(ECO_ROUTE_AGAIN)} {
-  foreach net $marker_nets {
-    puts "ECO: [$net getName] routed again"
-    odb::dbWire_destroy [$net getWire]
-  }
-} elseif {$markers > 0} {
-  utl::warn FLW 71 "$markers detailed route violations after the ECO, see $marker_report"
 }
 
 write_db $output
