@@ -165,3 +165,14 @@ from synthesis, without the eight SRAMs (11,007 um2 by their Liberty).
      - see the run record
      - 0
      - 0 router markers
+   * - :doc:`e02_eco_check`
+     - 73cb9e8, database of r12
+     - 2
+     - ECO route passes with the router's checker, then routing and DRC in sign-off
+     - 51,645
+     - 6,520
+     - not timed
+     - not timed
+     - not timed
+     - not reported by the incremental global route
+     - 1 corner-spacing marker left, on a net the trial did not route again
