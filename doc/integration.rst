@@ -64,7 +64,7 @@ clock-to-output and hide hold misses in the core. The constraints are those of
 ``blt.sdc`` less its ``set_driving_cell`` lines, because the tool adds each
 driver's delay to the arcs while the core times its own drivers. The pin
 capacitances are the block's own and leave out the 5 and 10 fF outside loads
-of the SDC (``clk`` has 14.39 fF in the SS model of run r12). The clock is
+of the SDC (``clk`` has 14.39 fF in the SS model of run r13). The clock is
 propagated through the block's tree and ``scan_en`` is held low, so
 ``scan_en`` has no arc. Inputs have setup and hold checks against ``clk`` at
 the pin, which include the insertion delay given by the clock-tree arcs of
@@ -95,17 +95,17 @@ bank's typical view and ``blt.sdc``. It fails on any warning, on a loaded net
 without parasitics and on an unconstrained endpoint, and reports the slack,
 which the sign-off command judges.
 
-.. list-table:: Hand-off views of run r12 timed in OpenSTA (estimates)
+.. list-table:: Hand-off views of run r13 timed in OpenSTA (estimates)
    :header-rows: 1
 
    * - Corner
      - Worst setup slack
      - Worst hold slack
    * - SS
-     - +13.71 ps
+     - +13.70 ps
      - +10.45 ps
    * - FF
-     - +195.51 ps
+     - +195.52 ps
      - +3.09 ps
 
 Paths to and from the banks are timed with the SRAM's typical-only view under
@@ -115,7 +115,7 @@ backend write entry, where the SDC's minimum input delay of 0 ps at the
 reference clock pin meets a register clocked 36 ps after that pin. The port's
 hold buffer covers it with 3.09 ps to spare. A real driver at the top adds
 its own clock-to-output, but there is little margin. Sign-off, with its own
-extraction, gives +3.59 ps for hold at FF in run r12.
+extraction, gives +2.95 ps for hold at FF in run r13.
 
 ``make handoff-check-bad`` (an SS model without ``cmd_valid``),
 ``make handoff-check-hole-bad`` (an abstract obstructed over the hole on M3)
@@ -187,11 +187,11 @@ Clock and reset
 ``clk`` is the only clock. It runs at 1.125 GHz (888.8 ps at SS, 0.63 V,
 100 C) in functional mode and at 200 MHz in scan shift. The block builds its
 own tree from the ``clk`` pin. The insertion delay from the pin to the mean
-register arrival is 331.8 ps at SS and 201.9 ps at FF (run r12, extracted),
+register arrival is 331.8 ps at SS and 201.9 ps at FF (run r13, extracted),
 and the Liberty views include it. The core's tree must deliver ``clk`` to the
 block's pin early by that amount so that the block's registers meet the
 neighbors' registers at the mean. The SRAMs inside are clocked 91.9 to 113.8 ps
-ahead of the registers at SS (run r12), which stays inside the block.
+ahead of the registers at SS (run r13), which stays inside the block.
 
 ``rst_n`` is synchronous and active low, sampled on ``clk``, and is timed
 like any other input. The block has one clock domain, so a reset resets all
@@ -235,7 +235,7 @@ to its centre line than the layer's spacing plus half its width.
 
 .. include:: generated/keepout.rst
 
-In run r12, 103 signal nets cross on M6 and 16 on M7, 105 nets in all.
+In run r13, 103 signal nets cross on M6 and 16 on M7, 105 nets in all.
 Among them are 19 read data nets of bank 3, one clock net
 (``clknet_4_3__leaf_clk`` on M7) and one clock gate enable on M6
 (``u_blit.u_gather_west.g_window[0].u_gate.enable``). Most of the rest (69)
@@ -251,13 +251,13 @@ with a supply of its own needs that supply brought in from the core on M8 or
 M9 between our straps, and down through free M7 and M6 tracks over the hole.
 
 The monitor's signals can leave the hole upwards. M7 carries few of our wires
-near the hole, and in run r12 about 316 of its tracks run free from the hole
+near the hole, and in run r13 about 316 of its tracks run free from the hole
 to the north edge and to the south edge. M8 and M9 carry only our straps, so
 their tracks between the straps are free across the whole block. M6 is the
 busy layer: only about 30 of its tracks are free from the hole to either the
 west or the east edge, so the signals should not leave sideways on M6.
 
-The free tracks are those of run r12. Our flow reserves none of them, so every
+The free tracks are those of run r13. Our flow reserves none of them, so every
 new routing run can move or take them. The following has to be agreed with
 core integration before the release:
 
@@ -291,9 +291,9 @@ and the logic at the activity of the sustained workload.
    * - Figure
      - Value
    * - Power at the sustained workload
-     - 79.9 mW at TT, 49.6 mW of it in the banks (run r12)
+     - 79.9 mW at TT, 49.6 mW of it in the banks (run r13)
    * - Worst static drop
-     - 1.03% (7.2 mV) of the supply, fed over the M9 pins (run r12)
+     - 1.03% (7.2 mV) of the supply, fed over the M9 pins (run r13)
 
 Scan
 ----
@@ -311,7 +311,7 @@ has only an inverted output, and each flop's ``QN`` drives the next flop's
 ``SI`` with no inverter between them, so a chain inverts when it holds an odd
 number of flops. A tester takes the lengths from the file that belongs to the
 delivered netlist, because they can move by one between placements. In the
-database of run r12 (8,263 flops) chains 2, 4, 6, 9, 11, 13 and 15 hold 517
+database of run r13 (8,263 flops) chains 2, 4, 6, 9, 11, 13 and 15 hold 517
 flops and invert, and the other 9 hold 516 and do not invert.
 
 ``scan_en`` is timed with a multicycle of 5 cycles, so it may change only

@@ -176,3 +176,14 @@ from synthesis, without the eight SRAMs (11,007 um2 by their Liberty).
      - not timed
      - not reported by the incremental global route
      - 1 corner-spacing marker left, on a net the trial did not route again
+   * - :doc:`r13_signoff`
+     - 0277a1d built in a clean clone, 73cb9e8 and e46b9b4 before the ECO stage
+     - 2
+     - GDS, SIGNOFF PASS, and the release run
+     - 51,645
+     - 6,520
+     - +13.7 (sign-off, SS)
+     - 0.00
+     - +2.95 ps at FF (sign-off)
+     - 0
+     - 0 router markers, 0 judged DRC markers

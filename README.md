@@ -8,16 +8,18 @@ color attachment into another with bilinear filtering in two lanes, two
 destination pixels a clock. It is built as one flat ASAP7 hard macro at
 1.125 GHz.
 
-Release 1.0 is commit d1a887e and run r12, and it is **not signed off**. The
-whole sign-off run on run r12's GDS gave SIGNOFF FAIL: 26 checks passed, and
-`routing` and `drc` failed on 19 corner-spacing markers on M2 and M3 (9 in
-the deck's judged windows), all on nets that the ECO stage routed. Timing,
-hold, clocks, electrical, IR drop, LVS, equivalence, the bench, coverage and
-mutants passed. The misses are listed in `signoff/pending`.
+Release 1.0 is commit e46b9b4 and run r13, and it is **signed off**: the
+whole sign-off run on run r13's GDS, rebuilt with `make signoff` from a clean
+clone, gave SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels,
+faults and record not applicable), in the functional and shift modes at SS,
+TT and FF, and the project's own checks passed. `signoff run
+signoff/blt.toml --release` on the same build, with the release bars and
+nothing open, gave SIGNOFF PASS as well (29 checks passed, the recorded
+figures among them).
 
-![Routed blt, run r12](runs/images/final_r12.png)
+![Routed blt, run r13](runs/images/final_r13.png)
 
-Final routed database of run r12 (built in a clean clone, commit d1a887e):
+Final routed database of run r13 (built in a clean clone, commit e46b9b4):
 the eight banks in two mirrored double columns on the west and east edges,
 the logic between them, and the monitor keep-out at 40% of the die's width
 and 55% of its height, which only signals on M6 and M7 and the supply grid
@@ -25,16 +27,16 @@ above M5 cross.
 
 ## Targets and results
 
-Figures come from run r12, built in a clean clone of commit 382e669. The
-tree script fix of commit 7ef7b3e was pulled in before the tree stage ran
-again, and the ECO stage of commit 0310f82 before it ran, and
-`make signoff SIGNOFF_FLAGS=--record` ran at commit d1a887e, which changed
-no stage input (run record r12). Sign-off extracts its own parasitics, and
-its figures are recorded in `runs/signoff.csv`.
+Figures come from run r13, built in a clean clone of commit 0277a1d up to
+the extracted routed database. The ECO stage's route and check passes of
+commit 73cb9e8 and the pending file of commit e46b9b4 were pulled in before
+the ECO stage ran, and `make signoff SIGNOFF_FLAGS=--record` ran at commit
+e46b9b4 (run record r13). Sign-off extracts its own parasitics, and its
+figures are recorded in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock | 888.8 ps at SS (0.63 V, 100 C), setup 25 ps, hold 8 ps, hold also at FF | setup +13.6 ps at SS; hold +10.7 ps at SS, +8.4 ps at TT, +3.6 ps at FF, in both modes | sign-off `slack`, 36 of 36 items | met |
+| Core clock | 888.8 ps at SS (0.63 V, 100 C), setup 25 ps, hold 8 ps, hold also at FF | setup +13.7 ps at SS; hold +10.6 ps at SS, +8.7 ps at TT, +2.95 ps at FF, in both modes | sign-off `slack`, 36 of 36 items | met |
 | SRAM clock | at least 45 ps ahead of the register mean at FF (R11) | 55.8 to 67.5 ps at FF, 91.9 to 113.8 ps at SS | `make clock-final`, extracted | met |
 | Clock skew | registers on port paths within 5% of the period | 35.4 ps (limit 44.4); all registers 63.7 ps at SS, 39.3 at FF | sign-off `clocks`, `scripts/clock_report.tcl` | met |
 | Clock slew | 60 ps at a register clock pin at TT | 19.0 ps; 26.7 ps before routing | sign-off `clocks`, `scripts/clock_slew.tcl` in the tree stage | met |
@@ -47,15 +49,15 @@ its figures are recorded in `runs/signoff.csv`.
 | Keep-out | 20 x 20 um hole, 2 um halo, at 40% / 55% of the die; no cells, no M1 to M5 | hard blockage and M1 to M5 blockages centered at 88.646, 101.574 um; the abstract is open there on M1 to M5 | `make final-floorplan`, `make handoff-check` | met |
 | Edges | cmd, cpl, pb west; ld, st east | pins on their edges | `make final-floorplan` | met |
 | Layers | signals M1 to M7, M8 and M9 power | no signal above M7 | sign-off `routing` | met |
-| Routing | no router marker | 0 markers from the router; sign-off finds 19 corner-spacing markers on M2 and M3 | sign-off `routing` | open |
-| DRC, LVS | kit deck clean; pins on their nets | DRC 9 markers of M2.S.6 and M3.S.6 in 88 of 437 windows; LVS by trace passes | sign-off `drc`, `lvs` | DRC open, LVS met |
+| Routing | no router marker | 0 markers; the ECO stage's route passes leave none between nets by the router's checker | sign-off `routing`, 5 of 5 items | met |
+| DRC, LVS | kit deck clean; pins on their nets | DRC 0 judged markers in 88 of 437 windows; LVS by trace passes | sign-off `drc`, `lvs` | met |
 | Static IR drop | 3% per rail, 3 mW per SRAM | 1.03% (7.2 mV), fed over the block's M9 pins | sign-off `ir` | met |
 | Power | reported | 79.9 mW at the workload, 49.6 mW of it in the banks | sign-off `power` | reported |
 | Sustained workload | at least 875 permille of peak | 998 permille; a backend fill beside blits of other attachments 993 | sign-off `bench`, `goals` | met |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%) and 18 of 20 (90.0%); survivors in run record b02 | sign-off `mutants` | met |
 | Coverage | 90% of lines and branches | 99.83% of lines, 99.38% of branches | sign-off `coverage`, in CI | met |
 | Equivalence, RTL proof, structure, crossings, gatesim | sign-off checks | pass on the final netlist | sign-off | met |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF FAIL: 26 checks pass, `routing` and `drc` fail on corner spacing | run r12 | open |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS: 28 checks pass, 6 not applicable | run r13 | met |
 
 ## RTL changes after the freeze
 
@@ -72,17 +74,20 @@ core (run r11).
 
 ## Sign-off status
 
-The whole `signoff run signoff/blt.toml --record` ran on run r12's routed,
-scanned GDS in both modes at SS, TT and FF: SIGNOFF FAIL, 26 checks passed,
-`routing` and `drc` failed. The markers are corner-to-corner spacing on M2
-and M3, on nets that the ECO stage routed against the held wires of the rest
-of the block. The same sign-off run on the database before the ECO passed
-both `routing` and `drc`, and failed only on hold at FF (-9.0 ps, port
-inputs into registers clocked late) and on ICG enable slew (331 ps against
-320), which the ECO then repaired. Not applicable: `antenna` (ASAP7 has no
-antenna rules), `frozen`, `rebuilt`, `faults` and `levels` (one level, no
-hardened partitions). `signoff run --release` was not run, since the
-release bars allow nothing open.
+The whole `signoff run signoff/blt.toml --record` ran on run r13's routed,
+scanned GDS in both modes at SS, TT and FF: SIGNOFF PASS, 28 checks passed.
+Not applicable: `antenna` (ASAP7 has no antenna rules), `frozen`,
+`rebuilt`, `faults` and `levels` (one level, no hardened partitions), and
+`record`, which this run wrote. The release run that followed
+(`signoff run signoff/blt.toml --release`) passed 29 checks, `record`
+against these figures among them, with `signoff/pending` empty.
+
+Run r12 had failed `routing` and `drc` on 19 corner-spacing markers that the
+ECO stage's route left: its router holds every other net as special wires
+and does not check corner spacing against them. The ECO stage now runs the
+router's checker in a session of its own after each route pass and routes
+the nets of every marker between nets again (run record e02); in run r13 six
+passes took 55 such markers to none.
 
 The project's own checks on the final database pass: scan flush,
 four-state reset, shift-mode timing of all 8,263 scan inputs, the floorplan
@@ -116,11 +121,11 @@ Icarus Verilog and KLayout, all on the build machine, and the ASAP7 kit in
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the landing checks: lock, bench, coverage and mutants, the flow through placement, the early sign-off on the placed database, the floorplan, scan and SLVT checks |
-| `make place` | synthesis to the placed database in `build/blt/` (about 4 minutes on 8 threads, run r12) |
+| `make place` | synthesis to the placed database in `build/blt/` (about 4 minutes on 8 threads, run r13) |
 | `make bench` | the fifteen testbench runs on the RTL through `signoff` |
 | `make mutants` | the mutant runs |
 | `make model` | the Murphi ordering models (outside CI) |
-| `make final` | the back end to GDS with the ECO stage, SPEF at SS and FF, the clock report and a layout picture (about 2 hours 15 minutes on 8 threads in run r12, 75 minutes of it detailed route); `ECO=0` leaves the ECO stage out |
+| `make final` | the back end to GDS with the ECO stage, SPEF at SS and FF, the clock report and a layout picture (about 2 hours 15 minutes on 8 threads in run r13: 74 minutes of detailed route and 37 of ECO route and check passes); `ECO=0` leaves the ECO stage out |
 | `make eco` | the ECO stage alone, with its result extracted and timed at SS and FF |
 | `make handoff` | the hand-off views in `build/blt/handoff` (GDS, LEF, SS and FF Liberty, netlist with and without fill and taps, SS and FF SPEF, SDC) |
 | `make handoff-check` | reads every view back, including OpenSTA timing at SS and FF; `handoff-check-bad`, `-hole-bad` and `-empty-bad` must see it fail |
@@ -128,7 +133,7 @@ Icarus Verilog and KLayout, all on the build machine, and the ASAP7 kit in
 | `make scan-flush`, `make reset-x` | scan flush and four-state reset on the final netlist, each with a `-bad` target |
 | `make shift-timing` | every scan input and scan output timed in sign-off's shift mode at SS and FF, with a `-bad` target |
 | `make clock-final` | skew, insertion delay and bank clock offsets at SS and FF on the final database; fails on a bank under 45 ps at FF |
-| `make signoff` | the whole design from its sources, the sign-off command and the project's checks, including `make clock-final`, the shift timing and the hand-off checks (about 3 hours, outside CI); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the whole design from its sources, the sign-off command and the project's checks, including `make clock-final`, the shift timing and the hand-off checks (about 2 hours 45 minutes in run r13, outside CI); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
 The test command is `bash .ci/run`.
 
@@ -137,18 +142,19 @@ The test command is `bash .ci/run`.
 Closed: the review's cases D1 to D3 with their tests, the outline at 1.2:1 on
 the die, the tie cells, the clock-pin slew, the bank clock offset (R11), the
 hold and slew misses of run r10, an ECO stage that routes only the nets it
-changed, the hand-off views with the abstract open over the monitor hole,
-and the pin, bank and keep-out tables generated from run r12.
+changed and checks them with the router's checker, SIGNOFF PASS from a clean
+clone (run r13), the hand-off views with the abstract open over the monitor
+hole, and the pin, bank and keep-out tables generated from run r13.
 
 Open:
 
-- Sign-off fails on 19 corner-spacing markers that the ECO stage's route
-  leaves (`signoff/pending`). The ECO's router sees the held wires as special
-  nets and does not flag corner spacing to them. A second ECO pass that
-  reroutes the marked nets with their neighbours released, then a new
-  sign-off run, is the next step.
-- Release 1.0 goes out from run r12's database without SIGNOFF PASS, and
-  `signoff run --release` has not been run.
+- The ECO stage allows six route and check passes, and run r13 needed all
+  six (55, 6, 3, 1, 2 and 0 markers between nets). A run whose ECO changes
+  more nets can run out of passes; the last check then stops the flow.
+- Hold at FF has 2.95 ps to spare at sign-off, on port inputs into
+  registers clocked late; the hand-off views give 3.09 ps on `pb_data[69]`.
+  A real driver at the top adds its own clock-to-output, but the margin is
+  thin.
 - The worst setup path after global route ran into the backend's held-write
   clock gates (-12.4 ps before extraction, met at sign-off); an enable that
   comes from a register would give it room.
