@@ -178,11 +178,13 @@ $(FLOW_DIR)/5_2_route.spef: $(FLOW_DIR)/5_2_route.odb flow/extract.tcl
 # its own on the tiles that the routed nets touch; nets in its markers between
 # two nets lose their wires and are routed in the next pass, up to
 # ECO_PASSES passes, and the check after the last one fails on any marker.
-# In the trial on run r12's database 35 nets took four passes (run e02).
+# In the trial on run r12's database 35 nets took four passes (run e02), and
+# run r13's 569 nets took six, the limit then; passes with nothing to route
+# take a minute each.
 # ECO=0 takes the routed database to fill unchanged; ECO=1 (the default) puts
 # the ECO stage between them.
 ECO ?= 1
-ECO_PASSES = 6
+ECO_PASSES = 8
 FILL_INPUT = $(if $(filter 1,$(ECO)),$(FLOW_DIR)/5_3_eco.odb,$(FLOW_DIR)/5_2_route.odb)
 
 $(FLOW_DIR)/5_3_1_eco_repair.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_2_route.spef flow/eco.tcl $(CONSTRAINTS)

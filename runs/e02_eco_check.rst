@@ -5,9 +5,9 @@ Run r12's sign-off failed ``routing`` on 19 corner-spacing markers (10 on
 M2, 9 on M3) and ``drc`` on 9 markers of M2.S.6 and M3.S.6, all on nets that
 the ECO stage routed, while the ECO's router reported none. This record
 finds why, adds a check after each ECO route pass, and tries the changed
-stage on r12's database (``/var/cache`` build of r12, scripts of commit
-73cb9e8). It ran beside run r13's detailed route, on 4 threads for the
-trials of the checker and on the flow's 8 for the route passes.
+stage on r12's final build with the scripts of commit 73cb9e8. It ran
+beside run r13's detailed route, on 4 threads for the trials of the checker
+and on the flow's 8 for the route passes.
 
 Cause
 -----

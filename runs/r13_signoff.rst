@@ -58,8 +58,8 @@ ECO route and check passes
      - 13 s
      - 0
 
-The sixth pass is the last that the flow allows, so this run had no pass to
-spare. The router reported markers only in the first pass; every later
+The sixth pass was the last that the flow then allowed, so this run had no
+pass to spare; the limit was raised to eight after the release. The router reported markers only in the first pass; every later
 marker was the checker's, a new wire against a held one. Flow extraction
 after the ECO gave setup +13.71 ps at SS and hold +2.95 ps at FF (r12:
 +13.57 ps and +3.59 ps).

@@ -148,9 +148,13 @@ hole, and the pin, bank and keep-out tables generated from run r13.
 
 Open:
 
-- The ECO stage allows six route and check passes, and run r13 needed all
-  six (55, 6, 3, 1, 2 and 0 markers between nets). A run whose ECO changes
-  more nets can run out of passes; the last check then stops the flow.
+- Run r13's ECO stage needed all six route and check passes it then allowed
+  (55, 6, 3, 1, 2 and 0 markers between nets). The limit is now eight
+  (commit after the release; passes with nothing to route only read and
+  write the database, so r13's result would not change). The passes do not
+  converge by design: each new route can meet a held wire's corner again, and
+  a run whose ECO changes more nets can still run out of passes, when the
+  last check stops the flow.
 - Hold at FF has 2.95 ps to spare at sign-off, on port inputs into
   registers clocked late; the hand-off views give 3.09 ps on `pb_data[69]`.
   A real driver at the top adds its own clock-to-output, but the margin is
