@@ -149,9 +149,9 @@ hole, and the pin, bank and keep-out tables generated from run r13.
 Open:
 
 - Run r13's ECO stage needed all six route and check passes it then allowed
-  (55, 6, 3, 1, 2 and 0 markers between nets). The limit is now eight
-  (commit after the release; passes with nothing to route only read and
-  write the database, so r13's result would not change). The passes do not
+  (55, 6, 3, 1, 2 and 0 markers between nets). The limit was raised to
+  eight after the release; passes with nothing to route only read and write
+  the database, so r13's result would not change. The passes do not
   converge by design: each new route can meet a held wire's corner again, and
   a run whose ECO changes more nets can still run out of passes, when the
   last check stops the flow.
