@@ -86,8 +86,9 @@ Run r12 had failed `routing` and `drc` on 19 corner-spacing markers that the
 ECO stage's route left: its router holds every other net as special wires
 and does not check corner spacing against them. The ECO stage now runs the
 router's checker in a session of its own after each route pass and routes
-the nets of every marker between nets again (run record e02); in run r13 six
-passes took 55 such markers to none.
+the nets of every marker between nets again (run record e02); in run r13
+the first pass left 52 markers on 55 nets, and five more passes took them
+to none.
 
 The project's own checks on the final database pass: scan flush,
 four-state reset, shift-mode timing of all 8,263 scan inputs, the floorplan
@@ -149,7 +150,7 @@ hole, and the pin, bank and keep-out tables generated from run r13.
 Open:
 
 - Run r13's ECO stage needed all six route and check passes it then allowed
-  (55, 6, 3, 1, 2 and 0 markers between nets). The limit was raised to
+  (52, 6, 3, 1, 2 and 0 markers that decide). The limit was raised to
   eight after the release; passes with nothing to route only read and write
   the database, so r13's result would not change. The passes do not
   converge by design: each new route can meet a held wire's corner again, and
