@@ -115,6 +115,18 @@ with the same figures (setup +13.7 ps, hold +2.95 ps, 79.9 mW). Its report
 says ``release: true`` and lists no check as not run. Release 1.0 is commit
 e46b9b4 and this run.
 
+Eight passes
+------------
+
+After the release the pass limit went to eight (commit ac6d9a6). To see
+the changed stage run, ``make signoff`` ran at ac6d9a6 in another clean
+clone, from copies of r13's database and reports up to the extracted routed
+database. The ECO's six passes repeated r13's, passes 7 and 8 had nothing to
+route (1 to 2 s each), the final DEF equalled r13's but for its date line,
+and sign-off gave ``SIGNOFF PASS blt: 29 passed`` (``record`` against r13's
+figures among them), with the project's checks and their bad inputs as
+above.
+
 Report excerpts
 ---------------
 
