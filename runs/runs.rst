@@ -187,3 +187,14 @@ from synthesis, without the eight SRAMs (11,007 um2 by their Liberty).
      - +2.95 ps at FF (sign-off)
      - 0
      - 0 router markers, 0 judged DRC markers
+   * - :doc:`r13_signoff` (section "Eight passes")
+     - ac6d9a6, from copies of r13's routed database
+     - 2
+     - ECO with eight passes, GDS and a whole sign-off run (SIGNOFF PASS)
+     - 51,645
+     - 6,520
+     - +13.7 (sign-off, SS)
+     - 0.00
+     - +2.95 ps at FF (sign-off)
+     - 0
+     - 0 router markers, 0 judged DRC markers
