@@ -264,6 +264,28 @@ bench:
 mutants:
 	signoff run signoff/blt.toml --only mutants -j 6 --out build/signoff_mutants
 
+# The bank clock gate assertion must stop the bench when the gate's enable
+# comes a cycle late. The copy gets a second register on bank_clock_enable
+# and the target passes only if the workload run fails on that assertion.
+GATE_BAD_DIR = build/gate_check_bad
+LATE_ENABLE = s/^\( *\)assign bank_clock_enable\[bank\] = enable_copy;/\1logic enable_late;\n\1always_ff @(posedge clk) enable_late <= enable_copy;\n\1assign bank_clock_enable[bank] = enable_late;/
+
+.PHONY: gate-check-bad
+gate-check-bad:
+	@rm -rf $(GATE_BAD_DIR)
+	@mkdir -p $(GATE_BAD_DIR)/project
+	@tar --exclude=./build --exclude=./.git -cf - . | tar -C $(GATE_BAD_DIR)/project -xf -
+	@sed -i '$(LATE_ENABLE)' $(GATE_BAD_DIR)/project/rtl/blt_arbiter.sv
+	@test $$(grep -c "enable_late" $(GATE_BAD_DIR)/project/rtl/blt_arbiter.sv) -eq 3 \
+	  || { echo "gate-check-bad: the bank enable register was not found in rtl/blt_arbiter.sv"; exit 1; }
+	@if (cd $(GATE_BAD_DIR)/project && signoff run signoff/blt.toml --only bench -j 6 \
+	    --out $(abspath $(GATE_BAD_DIR))/signoff) > $(GATE_BAD_DIR)/signoff.log 2>&1; then \
+	  echo "the bench passed with the bank clock enable a cycle late"; exit 1; \
+	fi
+	@grep "fail run/test=workload: .*bank clock gate off during an access" $(GATE_BAD_DIR)/signoff.log \
+	  || { grep "fail run/" $(GATE_BAD_DIR)/signoff.log; echo "the bench failed, but not on the bank clock gate assertion"; exit 1; }
+	@echo "the bench rejected the late bank clock enable, as it must"
+
 # Constraints and taps on the placed database
 early: $(FLOW_DIR)/3_place.odb
 	signoff run signoff/blt.toml --early $(FLOW_DIR)/3_place.odb -j 8
@@ -343,6 +365,66 @@ check-vt-bad: $(FLOW_DIR)/3_place.odb
 	@if SLVT_LIMIT=0 $(OPENROAD) scripts/vt_share.tcl; then \
 	  echo "vt_share accepted a 0% limit"; exit 1; fi
 	@echo "vt_share rejected a 0% limit, as it must"
+
+# Every output port driven by a flop, with at most buffers and inverters
+# between them, on the synthesized netlist. The bad case is a small netlist
+# with a gated, a tied, a latched and an undriven output beside good ones.
+.PHONY: output-drivers output-drivers-bad
+output-drivers: $(FLOW_DIR)/synth.v
+	$(OPENROAD) scripts/output_drivers.tcl -log $(FLOW_DIR)/output_drivers.log
+
+output-drivers-bad:
+	@mkdir -p $(FLOW_DIR)
+	@if CHECK_NETLIST=tests/cases/output_drivers_bad.v $(OPENROAD) scripts/output_drivers.tcl \
+	    > $(FLOW_DIR)/output_drivers_bad.log; then \
+	  echo "output_drivers accepted a netlist with outputs not driven by flops"; exit 1; \
+	fi
+	@grep "^FAIL" $(FLOW_DIR)/output_drivers_bad.log
+	@for port in gated tied latched undriven; do \
+	  grep -q "^FAIL output_drivers: $$port " $(FLOW_DIR)/output_drivers_bad.log \
+	    || { echo "output_drivers did not report $$port"; exit 1; }; \
+	done
+	@if grep -q "^FAIL output_drivers: \(flop_\|cpl_token\)" $(FLOW_DIR)/output_drivers_bad.log; then \
+	  echo "output_drivers rejected an output driven by a flop or a tied token bit"; exit 1; \
+	fi
+	@echo "output_drivers rejected the gated, tied, latched and undriven outputs, as it must"
+
+# Cells with an output that drives nothing, at placement and at the end. The
+# negative case adds two inverters to the placed database, one with its output
+# open and one on a net of its own, and passes only when both are reported.
+define unload_inverters
+set block [ord::get_db_block]
+set master [[ord::get_db] findMaster INVx1_ASAP7_75t_L]
+set input [[$$block findBTerm scan_en] getNet]
+set open [odb::dbInst_create $$block $$master dangling_open]
+[$$open findITerm A] connect $$input
+set unloaded [odb::dbInst_create $$block $$master dangling_unloaded]
+[$$unloaded findITerm A] connect $$input
+[$$unloaded findITerm Y] connect [odb::dbNet_create $$block dangling_unloaded_y]
+write_db $(FLOW_DIR)/check_dangling.odb
+endef
+export unload_inverters
+
+.PHONY: dangling-place dangling-final dangling-bad
+dangling-place: $(FLOW_DIR)/3_place.odb
+	CHECK_DB=$< $(OPENROAD) scripts/dangling_cells.tcl -log $(FLOW_DIR)/dangling_place.log
+
+dangling-final: $(FLOW_DIR)/6_final.odb
+	CHECK_DB=$< $(OPENROAD) scripts/dangling_cells.tcl -log $(FLOW_DIR)/dangling_final.log
+
+dangling-bad: $(FLOW_DIR)/3_place.odb
+	@echo "read_db $(FLOW_DIR)/3_place.odb" > $(FLOW_DIR)/unload_inverters.tcl
+	@echo "$$unload_inverters" >> $(FLOW_DIR)/unload_inverters.tcl
+	@$(OPENROAD) $(FLOW_DIR)/unload_inverters.tcl > /dev/null
+	@if CHECK_DB=$(FLOW_DIR)/check_dangling.odb $(OPENROAD) scripts/dangling_cells.tcl \
+	    -log $(FLOW_DIR)/dangling_bad.log > /dev/null; then \
+	  echo "dangling_cells accepted a database with two unloaded inverters"; exit 1; \
+	fi
+	@for name in dangling_open dangling_unloaded; do \
+	  grep "^Dangling $$name " $(FLOW_DIR)/dangling_bad.log \
+	    || { echo "dangling_cells did not report $$name"; exit 1; }; \
+	done
+	@echo "dangling_cells rejected the two unloaded inverters, as it must"
 
 # ---------------------------------------------------------------------------
 # Hand-off views

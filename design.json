@@ -19,6 +19,7 @@
     "rtl/blt_load.sv",
     "rtl/blt_merge.sv",
     "rtl/blt_narrow.sv",
+    "rtl/blt_output_fifo.sv",
     "rtl/blt_pack.sv",
     "rtl/blt_reset.sv",
     "rtl/blt_sequencer.sv",

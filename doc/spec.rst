@@ -64,7 +64,7 @@ pipeline and the eight banks.
      - Load requests, flush after reset, beat writes
    * - ``u_control.u_store``
      - ``blt_store``
-     - Store reads and a three-word output FIFO
+     - Store reads and a four-word output FIFO
    * - ``u_control.u_backend``
      - ``blt_backend``
      - Pixel backend writes, ordering and translation
@@ -836,9 +836,43 @@ outputs.
      - 439 ps
      - 399 ps
 
-Every input goes straight into a flop and every output leaves a flop, so the
-longest port path is the wire across one macro column and its channel, about
-47 um.
+Every data input goes straight into a flop and every output leaves a flop, so
+the longest data path at a port is the wire across one macro column and its
+channel, about 47 um. Only buffers and inverters may stand between an output's
+flop and its pin, and ``make output-drivers`` checks that on the synthesized
+netlist. The two token bits ``cpl_token[3:2]`` are tied low.
+
+The store words leave a head register at the front of the store's output FIFO,
+behind which three entries wait. The register is loaded from the entries
+whenever it is empty or popped, so a word spends one cycle more in the block
+than it would leaving the entries directly. The store engine therefore counts
+the register among the places it reserves before it asks for a read, four in
+all. With three, the testbench's STORE alone paused one cycle between beats.
+
+A ready input has to reach its FIFO's pointers and counts through logic. The
+table gives the most cells on any path from each ready to a flop's D pin or a
+clock gate's enable. We counted them on the synthesized netlist, buffers and
+inverters included, by walking the cells forward from the port. Placement
+repair may add buffers to these paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Cells
+     - Deepest endpoints
+   * - ``st_ready``
+     - 6
+     - Store reservation count and output FIFO entry count
+   * - ``cpl_ready``
+     - 4
+     - Token FIFO occupancy, entry clock gates and entry data select
+   * - ``ld_req_ready``
+     - 3
+     - Load request valid and outstanding flag
+
+``st_ready`` reaches the store's head register only at its clock gate enable,
+3 cells in, and never its data.
 
 IR drop and Vt
 --------------

@@ -77,7 +77,14 @@ foreach file $slow_libraries {
 }
 abc -script flow/abc.script -D $clock_period -constr $constraints_file {*}$liberty_args {*}$dont_use_args
 
+# Kept register outputs
+# dfflibmap gives each register's Q an inverter after QN. Where the RTL keeps
+# that wire (the arbiter's bank select copies), abc must drive it even when all
+# its loads have moved onto QN, and 40 such inverters drove nothing. We drop
+# the keep after abc, so the clean-up removes them. Dropped before abc, it
+# changes abc's input and with it the whole mapping.
 splitnets
+setattr -unset keep w:*
 opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 insbuf -buf BUFx2_ASAP7_75t_L A Y
