@@ -298,7 +298,27 @@ SIGNOFF_OUT ?= build/signoff/blt
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, the figures that later
 # runs are held to
 SIGNOFF_FLAGS ?=
-FINAL_CHECKS = scan-flush scan-flush-bad reset-x reset-x-bad final-floorplan final-vt clock-final shift-timing shift-timing-bad handoff-check handoff-check-bad handoff-check-hole-bad handoff-check-empty-bad
+FINAL_CHECKS = scan-flush scan-flush-bad reset-x reset-x-bad final-floorplan final-vt clock-final shift-timing shift-timing-bad handoff-check handoff-check-bad handoff-check-hole-bad handoff-check-empty-bad \
+  output-drivers output-drivers-bad dangling-final dangling-bad gate-check-bad bank-clock-activity bank-clock-activity-bad
+
+# The banks' clock pins in sign-off's power run. The activity comes from the
+# workload run on the final netlist, and each gated bank clock must toggle in
+# at most 34% of the clock's cycles, the gate duty up to which the power goal
+# holds. The bad case drops one bank's clock pin from a copy of the activity.
+.PHONY: bank-clock-activity bank-clock-activity-bad
+bank-clock-activity:
+	python3 scripts/bank_clock_activity.py $(SIGNOFF_OUT) --max-edges 0.34
+
+bank-clock-activity-bad:
+	@rm -rf $(FLOW_DIR)/activity_bad && mkdir -p $(FLOW_DIR)/activity_bad/activity
+	@cp -r $(SIGNOFF_OUT)/power $(FLOW_DIR)/activity_bad/
+	@grep -v 'g_bank\\\[5\\\]\.u_sram\.u_macro\.clk' $(SIGNOFF_OUT)/activity/activity.tcl \
+	  > $(FLOW_DIR)/activity_bad/activity/activity.tcl
+	@if python3 scripts/bank_clock_activity.py $(FLOW_DIR)/activity_bad > $(FLOW_DIR)/activity_bad.log; then \
+	  echo "bank_clock_activity accepted a run without bank 5's clock pin"; exit 1; \
+	fi
+	@grep "^FAIL" $(FLOW_DIR)/activity_bad.log
+	@echo "bank_clock_activity rejected the missing clock pin, as it must"
 
 .PHONY: signoff final-floorplan final-vt
 signoff: final handoff

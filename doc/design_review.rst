@@ -9,8 +9,10 @@ its budgets and kept only faults that a failing case shows. Rows R1 to R11 come
 from that review. Rows R12 to R17 come from a second review of the plan, which
 worked cases of command ordering, resets and the pixel backend. Rows D1 to D3
 come from a review of the built specification and interface, which worked
-cases through them from the requirements alone. Every fix is now part of the
-specification.
+cases through them from the requirements alone. Rows P1 to P4 come from a
+review of the power change of release 1.1 (bank clock gates, registered
+outputs and a lighter clock tree) against the requirements, the plan and the
+built RTL, flow and constraints. Every fix is now part of the specification.
 
 The last column names the run that covers each case. The bench runs are
 ``+test=NAME`` runs of the top-level testbench, the models run under
@@ -326,3 +328,58 @@ and the sign-off run. Their results are kept with the runs.
      - ``+test=geometry`` (the write queue's grant-to-write assertion on
        RGB565 words with a split merge read), the pipeline model's write
        limit
+   * - P1
+     - The plan gated each bank with a registered copy of its ``ce_in``, but
+       ``ce_in`` is logic of the grant cycle (the group's grant, the queue
+       head, the writer and store picks after the queue compare). A copy
+       registered from it is a cycle late, so a read granted in cycle g gets
+       no edge at g and the gather takes stale data, and a queue head write
+       is lost while the tracker releases it. Driving the gate from ``ce_in``
+       itself would cost the gate's delay, 90 to 160 ps at SS, in A1 paths
+       that had 58.9 ps.
+     - high
+     - The gate's enable is a register for each bank, loaded a cycle ahead
+       from the next-state requests: the group's next banks, the write
+       queue's next head bank, the writer's held and next word, and the
+       store's next read. It is a superset of the accesses, and ``ce_in`` is
+       unchanged.
+     - An assertion in ``blt_sram`` in every testbench run (``ce_in`` high
+       implies the gate enabled), seen to fail on an enable a cycle late
+       (``make gate-check-bad``); sign-off setup at the gates' enables at SS
+   * - P2
+     - The plan put the gate in place of a branch buffer and shortened the
+       root delay. The gate is slower than that buffer (ICGx2 45 to 47 ps
+       against 36 to 40 ps for BUFx4 at FF, ICGx1 77 ps), so a bank 45 ps
+       early falls to 36 ps or to 7 ps, and at 7 ps every macro input misses
+       its 50 ps hold by about 21 ps.
+     - high
+     - The gate is the last stage of the bank branch, beside the pin, and
+       sized for the pin (ICGx4). The root delay is sized from the measured
+       branches, gate included, and is never shortened below what the bank
+       lead needs.
+     - ``make clock-final`` (every bank at least 45 ps ahead at FF), hold at
+       FF in sign-off
+   * - P3
+     - The tree stage stopped when a bank's clock was not on the clock
+       port's net, and relaxed it would have split and balanced the bank
+       gate like a register gate near the register mean, so the bank would
+       be late. The bank branch stage built buffer branches with a fixed
+       estimate.
+     - medium
+     - The tree stage takes the bank gates off the clock before the split
+       and the tree, and the bank branch stage builds each branch to its
+       gate's clock pin, with the gate's delay in its first estimate and the
+       measured miss in later rounds.
+     - The tree and bank branch stages' reports, ``make clock-final``
+   * - P4
+     - An output register at the store FIFO's head that loads only on a pop
+       never fills from empty, so the STORE hangs. Loaded when empty or
+       popped, it holds each beat a cycle longer, and with three places the
+       store sends three beats in four cycles, against one a cycle with
+       ``st_ready`` high.
+     - high
+     - The head register loads when empty or popped, and the store reserves
+       four places, the register among them, before it asks for a read.
+     - The STORE-alone checks of ``+test=geometry`` and ``+test=ordering``
+       (no pause between beats; with three places the testbench reported a
+       one-cycle pause), the store port's bounds in every run

@@ -551,19 +551,40 @@ FF (R11). The early clock also moves read data earlier into G1 and costs the
 same amount in A1 (see Timing budgets). Room for one hold buffer is left beside
 each address, ``ce_in`` and ``we_in`` pin.
 
-The tree is built in three steps. First every clock gate is split into copies
-that clock at most 16 registers each, each copy placed among its registers,
-because one gate for an enable of up to 190 registers is clocked about 75 ps
-ahead of the mean and takes that from every enable path (R21). The tree
-builder then builds the register tree with the gates in it, with the banks
-left off, and the flow takes off the delay buffers by which the builder's
-ungated branch overshoots the gated ones. Last, each bank gets its own branch:
-a tap buffer on a net of the ungated tree, repeaters every 90 um, and a buffer
-beside the bank's clock pin. A bank 250 um from the clock pin needs about
-150 ps at FF for its branch alone, which is close to the whole register tree,
-so a common delay is placed at the root of the register tree, after the pin,
-until even the farthest bank can be 45 ps early (R20). The taps are chosen in
-rounds, each timed at FF, and aim 53 ps ahead of the register mean.
+Each bank's clock passes through a clock gate in its wrapper (``blt_sram``),
+so an idle bank takes no clock edge. The macro's Liberty charges 1.345 pJ on
+every edge whatever ``ce_in`` does (3.03 mW a bank at 1.125 GHz), while in the
+workload a bank's ``ce_in`` is high in about 15% of cycles. The bank enable
+itself is logic of the grant cycle and comes too late for a gate whose clock
+leads the macro's, so the gate's enable is a register for each bank in the
+arbiter, loaded a cycle ahead from the next-state requests: the group's next
+banks, the write queue's next head bank, the writer's held and next word, and
+the store's next read. It may be high in a cycle without an access, never low
+in a cycle with one, and an assertion in the wrapper checks that in every
+testbench run. ``ce_in`` is unchanged, and since the macro does nothing on an
+edge with ``ce_in`` low, the gate changes no function. In the workload the
+gates are open in about 18% of cycles. Scan shift opens every gate through
+``SE``.
+
+The tree is built in four steps. First every register clock gate is split
+into copies that clock at most 16 registers within a box of 20 um
+half-perimeter, each copy an ICGx4 placed among its registers and driving them
+with no buffer, because one gate for an enable of up to 190 registers is
+clocked about 75 ps ahead of the mean and takes that from every enable path
+(R21), and a gate driving a wider group gave up to 86 ps of clock slew at TT.
+The bank gates are taken off the clock for this step and the next. The tree
+builder then builds the clock port's net alone, up to the gate copies and the
+ungated registers, without dummy loads, and the flow takes off any delay
+buffers by which the builder's ungated branch overshoots the gated ones. Next
+each bank gets its own branch: a tap buffer on a net of the ungated tree,
+repeaters every 90 um, and the bank's gate beside its clock pin, sized for the
+macro's 25 fF pin (ICGx4). A bank 250 um from the clock pin needs about 160 ps
+at FF for its branch alone, which is more than the whole register tree, so a
+common delay is placed at the root of the register tree, after the pin, until
+even the farthest bank can be 45 ps early (R20, P2). The taps are chosen in
+rounds, each timed at FF, and aim 58 ps ahead of the register mean. Last, one
+buffer beside the clock pin takes everything that the pin drove, so the port
+sees a single input.
 
 Reset
 -----

@@ -169,10 +169,12 @@ proc read_single_corner_views {corner} {
   read_liberty $sram_lib
 }
 
-# Clock gates: each copy of a gate clocks at most this many registers, close
-# enough together that the gate drives them without a buffer
-set clock_gate_cell ICGx2_ASAP7_75t_L
+# Clock gates: each copy of a gate clocks at most this many registers, within
+# a box of this half-perimeter in um, so that the gate drives them without a
+# buffer
+set clock_gate_cell ICGx4_ASAP7_75t_L
 set clock_gate_sinks 16
+set clock_gate_span 20.0
 
 # Clock tree. The platform estimates clock wires at 51 ohm/um, while the tree
 # is routed on M4 to M7, so the estimate uses M5 (19 ohm/um).
@@ -193,7 +195,11 @@ set clock_leaf_buffer BUFx4_ASAP7_75t_L
 # banks lie about 250 um from the clock port, so their branches need
 # repeaters, spaced for the root buffer driving M5, and the register tree gets
 # a common delay at its root until even those branches come early enough.
-set sram_branch_buffer BUFx4_ASAP7_75t_L
+# Each branch ends in the bank's clock gate, sized for the macro's 25 fF
+# clock pin, and the first estimate of a branch allows 20 ps for the tap
+# buffer and the gate.
+set sram_gate_cell ICGx4_ASAP7_75t_L
+set sram_branch_fixed 20.0
 set sram_branch_spacing 90.0
 set sram_clock_target 58.0
 set sram_clock_minimum 45.0

@@ -13,19 +13,28 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set root_net [[$block findBTerm clk] getNet]
 
-# Banks off the clock net while the register tree is built. The tree builder
-# would otherwise give them a macro tree of their own, clocked well apart from
-# the registers.
-set banks {}
+# Bank gates off the clock net while the register tree is built. The tree
+# builder would otherwise split and balance them like register gates, near the
+# register mean, while each bank must lead it (flow/sram_clock.tcl).
+set bank_gates {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $sram_master} {
-    set pin [$inst findITerm clk]
-    if {[$pin getNet] ne $root_net} {
-      utl::error FLW 20 "[$inst getName]/clk is not on the clock net"
-    }
-    $pin disconnect
-    lappend banks $inst
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
   }
+  set gate ""
+  set bank_net [[$inst findITerm clk] getNet]
+  if {$bank_net ne "NULL"} {
+    foreach iterm [$bank_net getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set gate [$iterm getInst]
+      }
+    }
+  }
+  if {$gate eq "" || [[$gate findITerm CLK] getNet] ne $root_net} {
+    utl::error FLW 20 "[$inst getName]/clk is not behind a clock gate on the clock net"
+  }
+  [$gate findITerm CLK] disconnect
+  lappend bank_gates $gate
 }
 
 # Clock gates split by location
@@ -36,21 +45,27 @@ foreach inst [$block getInsts] {
 # the gates are clocked about 75 ps ahead of the register mean at SS, and an
 # enable path from a late register lost over 200 ps. Each gate is cloned once for every
 # clock_gate_sinks registers, split by halving the group across its longer
-# side, and each copy placed at its group's centre drives it directly.
-proc split_by_location {iterms size} {
-  if {[llength $iterms] <= $size} {
+# side, and each copy placed at its group's centre drives it directly. A
+# group wider than clock_gate_span um is halved too, since a gate with no
+# buffer below it gave up to 86 ps of clock slew at TT over 40 um or more.
+proc split_by_location {iterms size {span 1e9}} {
+  if {[llength $iterms] <= 1} {
     return [list $iterms]
   }
   set xs [lmap iterm $iterms {lindex [iterm_center $iterm] 0}]
   set ys [lmap iterm $iterms {lindex [iterm_center $iterm] 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if {[llength $iterms] <= $size && $width + $height <= $span * $dbu} {
+    return [list $iterms]
+  }
   set axis [expr {$width >= $height ? 0 : 1}]
   set sorted [lsort -integer -index 1 [lmap iterm $iterms {list $iterm [lindex [iterm_center $iterm] $axis]}]]
   set half [expr {[llength $sorted] / 2}]
   set low [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 0}]
   set high [lmap entry [lrange $sorted $half end] {lindex $entry 0}]
-  return [concat [split_by_location $low $size] [split_by_location $high $size]]
+  return [concat [split_by_location $low $size $span] [split_by_location $high $size $span]]
 }
 
 proc iterm_center {iterm} {
@@ -61,7 +76,7 @@ proc iterm_center {iterm} {
 set gate_master [[ord::get_db] findMaster $clock_gate_cell]
 set gates {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $bank_gates} {
     lappend gates $inst
   }
 }
@@ -70,7 +85,7 @@ foreach gate $gates {
   $gate swapMaster $gate_master
   set gated_net [[$gate findITerm GCLK] getNet]
   set sinks [lmap iterm [$gated_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  set groups [split_by_location $sinks $clock_gate_sinks]
+  set groups [split_by_location $sinks $clock_gate_sinks $clock_gate_span]
   set base [string map {. _ \\ {} \[ {} \] {}} [$gate getName]]
   set index -1
   foreach group $groups {
@@ -102,10 +117,13 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# Register tree, clock gates included
+# Register tree up to the clock gates. Each gate copy sits among its own
+# registers and drives them with no buffer, so only the clock port's net is
+# built. Dummy loads would only balance the builder's own estimate, which the
+# delay chain trim below corrects from measured arrivals.
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -clk_nets [$root_net getName]
 set_propagated_clock [all_clocks]
 
 # Leaf buffers
@@ -279,7 +297,13 @@ foreach corner $corners {
   dict for {pin times} $latencies {
     lappend values [expr {1e12 * [dict get $times $corner]}]
   }
-  set gate_values [lmap pin $gate_pins {clock_arrival [get_full_name $pin] $corner}]
+  set gate_values {}
+  foreach pin $gate_pins {
+    set arrival [clock_arrival [get_full_name $pin] $corner]
+    if {$arrival ne ""} {
+      lappend gate_values $arrival
+    }
+  }
   puts [format "Tree at %s: registers %.1f / %.1f / %.1f ps (min / mean / max), %d clock gates at mean %.1f ps" \
     $corner [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
     [tcl::mathfunc::max {*}$values] [llength $gate_values] [expr {[tcl::mathop::+ {*}$gate_values] / [llength $gate_values]}]]

@@ -16,21 +16,33 @@ set dbu [$block getDbUnitsPerMicron]
 set root_net [[$block findBTerm clk] getNet]
 
 set banks {}
+set bank_gates {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $sram_master} {
-    if {[[$inst findITerm clk] getNet] ne "NULL"} {
-      utl::error FLW 20 "[$inst getName]/clk is already on a net"
-    }
-    lappend banks $inst
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
   }
+  set gate ""
+  set bank_net [[$inst findITerm clk] getNet]
+  if {$bank_net ne "NULL"} {
+    foreach iterm [$bank_net getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set gate [$iterm getInst]
+      }
+    }
+  }
+  if {$gate eq "" || [[$gate findITerm CLK] getNet] ne "NULL"} {
+    utl::error FLW 20 "[$inst getName]/clk is not behind a clock gate off the clock tree"
+  }
+  lappend banks $inst
+  dict set bank_gates $inst $gate
 }
 
 # Bank clock branches
 #
 # Each bank is clocked through a tap buffer on a net of the ungated tree (the
-# clock port's net included), repeaters, and a buffer beside the bank's clock
-# pin. The tap is chosen in rounds, keeping the one whose measured arrival is
-# closest to sram_clock_target ps ahead of the register mean at FF.
+# clock port's net included), repeaters, and the bank's clock gate beside its
+# clock pin. The tap is chosen in rounds, keeping the one whose measured
+# arrival is closest to sram_clock_target ps ahead of the register mean at FF.
 proc ungated_tree_nets {root} {
   set found {}
   set queue [list $root]
@@ -84,10 +96,10 @@ proc distance {from to} {
 }
 
 # Branch delay at FF in ps over the given length in um, from a tap pin to the
-# bank's clock pin. Fitted to branches measured on this tree: about 12 ps for
-# the tap and pin buffers, and 0.5 ps/um of repeated M5 wire.
+# bank's clock pin: the tap buffer and the bank gate, and 0.5 ps/um of
+# repeated M5 wire. Each branch's measured miss corrects it in later rounds.
 proc branch_estimate {length} {
-  return [expr {12.0 + 0.5 * $length}]
+  return [expr {$::sram_branch_fixed + 0.5 * $length}]
 }
 
 # The nearest point outside every bank, its halo and the keep-out, so that
@@ -179,41 +191,39 @@ foreach bterm [$root_net getBTerms] {
   set root_location [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-set pin_master [[ord::get_db] findMaster $sram_branch_buffer]
+set gate_master [[ord::get_db] findMaster $sram_gate_cell]
 set tap_master [[ord::get_db] findMaster $clock_root_buffer]
 set away [expr {round(3.0 * $dbu)}]
 
-# Fixed parts of each branch: a buffer beside the bank's clock pin and a tap
-# buffer whose input moves from tap to tap
+# Fixed parts of each branch: the bank's gate beside its clock pin, sized to
+# drive the pin, and a tap buffer whose input moves from tap to tap
 set branches {}
 foreach bank $banks {
   set pin [$bank findITerm clk]
   lassign [iterm_center $pin] x y
   set box [$bank getBBox]
   if {$x - [$box xMin] < [$box xMax] - $x} {
-    set x [expr {[$box xMin] - $away - [$pin_master getWidth]}]
+    set x [expr {[$box xMin] - $away - [$gate_master getWidth]}]
   } else {
     set x [expr {[$box xMax] + $away}]
   }
 
   set name "[string map {. _ \\ {} \[ {} \] {}} [$bank getName]]_clock"
-  set pin_buffer [odb::dbInst_create $block $pin_master ${name}_buffer]
-  $pin_buffer setLocation $x [expr {$y - [$pin_master getHeight] / 2}]
-  $pin_buffer setPlacementStatus PLACED
-  set pin_net [odb::dbNet_create $block $name]
-  $pin_net setSigType CLOCK
-  [$pin_buffer findITerm Y] connect $pin_net
-  $pin connect $pin_net
-  est::estimate_parasitic_net [sta::find_net $name]
+  set gate [dict get $bank_gates $bank]
+  $gate swapMaster $gate_master
+  $gate setLocation $x [expr {$y - [$gate_master getHeight] / 2}]
+  $gate setPlacementStatus PLACED
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+  est::estimate_parasitic_net [sta::find_net [[[$gate findITerm GCLK] getNet] getName]]
 
   set tap_buffer [odb::dbInst_create $block $tap_master ${name}_tap]
   $tap_buffer setPlacementStatus PLACED
   set branch_net [odb::dbNet_create $block ${name}_branch]
   $branch_net setSigType CLOCK
   [$tap_buffer findITerm Y] connect $branch_net
-  [$pin_buffer findITerm A] connect $branch_net
+  [$gate findITerm CLK] connect $branch_net
   dict set branches $bank [dict create name $name tap_buffer $tap_buffer \
-    location [iterm_center [$pin_buffer findITerm A]] tap "" repeaters {} \
+    location [iterm_center [$gate findITerm CLK]] tap "" repeaters {} \
     tap_name "" tap_place {} estimate 0.0 correction 0.0 settled 0 best ""]
 }
 
@@ -380,6 +390,25 @@ dict for {bank branch} $branches {
     dict set branches $bank tap_name $tap
   }
 }
+
+# One buffer beside the clock pin drives everything that the port drove, so
+# the port sees a single input. It delays the register tree and the bank
+# branches alike.
+set port_buffer [odb::dbInst_create $block $tap_master clock_port_buffer]
+$port_buffer setLocation {*}[clear_of_obstacles {*}$root_location]
+$port_buffer setPlacementStatus PLACED
+set port_net [odb::dbNet_create $block clock_port_net]
+$port_net setSigType CLOCK
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm disconnect
+    $iterm connect $port_net
+  }
+}
+[$port_buffer findITerm A] connect $root_net
+[$port_buffer findITerm Y] connect $port_net
+est::estimate_parasitic_net [sta::find_net [$root_net getName]]
+est::estimate_parasitic_net [sta::find_net clock_port_net]
 
 # Legal placement with the tree and branch buffers
 detailed_placement

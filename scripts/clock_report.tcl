@@ -105,6 +105,41 @@ foreach name $bank_pins {
   lappend lines [format "%-32s %14.1f %14.1f%s" [string map {\\ {}} $name] [dict get $early slow] [dict get $early fast] $verdict]
 }
 
+# Clock network cells by master: buffers, inverters and gates reached from the
+# clock port, dummy loads included
+set tree_cells {}
+set queue [list [[$block findBTerm clk] getNet]]
+set seen {}
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|ICG|CKINV|HB)} $master] || [dict exists $seen [$inst getName]]} {
+      continue
+    }
+    if {[string match ICG* $master] && [[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    dict set seen [$inst getName] 1
+    dict incr tree_cells $master
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+}
+lappend lines ""
+lappend lines [format "%-28s %8s" clock_cell count]
+set total 0
+foreach master [lsort [dict keys $tree_cells]] {
+  lappend lines [format "%-28s %8d" $master [dict get $tree_cells $master]]
+  incr total [dict get $tree_cells $master]
+}
+lappend lines [format "%-28s %8d" total $total]
+
 file mkdir [file dirname $report]
 set stream [open $report w]
 puts $stream [join $lines \n]

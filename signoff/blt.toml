@@ -34,3 +34,9 @@ reason = "scan flops are swapped in after the floorplan and chained by location 
 what = "constant_output"
 names = ["cpl_token[3]", "cpl_token[2]"]
 reason = "token status codes are 0 to 3, so the two upper status bits of cpl_token are tied low"
+
+# Power at the workload, 20% below release 1.0's 79.9 mW, mostly from
+# gating the clock of every bank that has no access in a cycle
+[[goal]]
+figure = "power_mw"
+max = 64
