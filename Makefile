@@ -172,6 +172,20 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb flow/detail_route.tcl
 $(FLOW_DIR)/5_2_route.spef: $(FLOW_DIR)/5_2_route.odb flow/extract.tcl
 	$(call backend_stage,flow/extract.tcl,extract_route,EXTRACT_DB=$< EXTRACT_SPEF=$@)
 
+# Markers of the router's checker on the routed database, counted by rule,
+# layer and the objects that they name (reports/route_markers.txt), then the
+# drawn metal at each marker held to the technology LEF's spacing rules
+# (reports/route_markers_drawn.txt), as in run record e03. MARKERS_GCELL=0.5
+# checks again with the checker's own tiles moved. About 7 minutes and 7 GB
+# on 4 threads.
+MARKERS_GCELL ?=
+MARKERS_NAME = route_markers$(if $(MARKERS_GCELL),_gcell$(MARKERS_GCELL))
+.PHONY: route-markers
+route-markers: $(FLOW_DIR)/5_2_route.odb scripts/route_markers.tcl scripts/route_markers.py
+	$(call backend_stage,scripts/route_markers.tcl,route_markers,MARKERS_DB=$< MARKERS_GCELL=$(MARKERS_GCELL))
+	python3 scripts/route_markers.py $(FLOW_DIR)/reports/$(MARKERS_NAME).tsv $(FLOW_DIR)/reports/route_markers.def \
+	  $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(FLOW_DIR)/reports/$(MARKERS_NAME)_drawn.txt
+
 # The ECO stage, on the routed database: tie split, clock pin buffers and
 # repair, then a route of the changed nets alone, with every other wire held
 # (run e01). After each route pass the router's checker runs in a session of

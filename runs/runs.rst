@@ -198,3 +198,25 @@ from synthesis, without the eight SRAMs (11,007 um2 by their Liberty).
      - +2.95 ps at FF (sign-off)
      - 0
      - 0 router markers, 0 judged DRC markers
+   * - :doc:`e03_router_markers`
+     - database of r13 before the ECO (``5_2_route.odb``)
+     - 2
+     - the router's checker on the routed database, no new route
+     - 51,645
+     - 6,520
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - 716 checker markers, none a fault in the drawn metal
+   * - :doc:`r14_bank_gates`
+     - 14f18d1 RTL, flow as aba4838
+     - 2
+     - global route
+     - 52,207
+     - 6,595
+     - +2.6 (global route, repaired)
+     - 0.0
+     - +4.2 ps (global route)
+     - 0
+     - not routed
