@@ -188,13 +188,15 @@ route-markers: $(FLOW_DIR)/5_2_route.odb scripts/route_markers.tcl scripts/route
 
 # The ECO stage, on the routed database: tie split, clock pin buffers and
 # repair, then a route of the changed nets alone, with every other wire held
-# (run e01). After each route pass the router's checker runs in a session of
-# its own on the tiles that the routed nets touch; nets in its markers between
-# two nets lose their wires and are routed in the next pass, up to
-# ECO_PASSES passes, and the check after the last one fails on any marker.
-# In the trial on run r12's database 35 nets took four passes (run e02), and
-# run r13's 569 nets took six, the limit then; passes with nothing to route
-# take a minute each.
+# (run e01). Held M2 and M3 shapes near the routed nets are copied into
+# obstructions for the route, so that the router checks corner spacing against
+# them (run e04). After each route pass the router's checker runs in a session
+# of its own on the tiles that the routed nets touch. Nets in the router's
+# markers and in the checker's markers between two nets lose their wires and
+# are routed in the next pass, up to ECO_PASSES passes, and the check after
+# the last pass fails on any marker. On run r13's database the stage now
+# needs two passes with nets to route, where it needed six (run e04). A pass
+# with nothing to route takes a few seconds.
 # ECO=0 takes the routed database to fill unchanged; ECO=1 (the default) puts
 # the ECO stage between them.
 ECO ?= 1

@@ -1,15 +1,15 @@
 # Design-rule check of the nets that an ECO route pass routed, in a session
 # of its own after the route (flow/eco_route.tcl).
 #
-# The ECO's router reads every held net as special wires, and it does not
-# flag corner spacing between a new wire and a held one: in run r12 the router
-# reported no marker while 19 corner-spacing markers on M2 and M3 stood
-# between new and held wires. The router's own checker, run on the database
-# with every net a regular one again, sees them. It must run in a new
-# session: in the route's session it checks the design that the router
-# loaded, with the held nets still special, and found none of them. A check
-# of the whole block took 42 GB, so the checker runs on square tiles that the
-# nets' guides touch.
+# The route pass holds every other net as special wires, against which the
+# router does not check corner spacing (run r12: 19 corner-spacing markers on
+# M2 and M3 that the router did not report). Since run e04 the pass copies the
+# held M2 and M3 shapes around the routed nets into obstructions, which the
+# router does check. This check reads the database with every net a regular
+# one again and catches whatever the copies miss. It must run in a new
+# session, because in the route's session it would check the design that the
+# router loaded, with the held nets still special. A check of the whole block
+# took 42 GB, so the checker runs on square tiles that the nets' guides touch.
 source flow/config.tcl
 set_thread_count $route_threads
 

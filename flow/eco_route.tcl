@@ -120,10 +120,67 @@ if {![llength $to_route]} {
   exit
 }
 
+# The router checks corner spacing (LEF58_CORNERSPACING on M2 and M3) against
+# obstructions but not against special wires, so in run r13 every route pass
+# left new wires on held corners for the next pass to find. Held M2 and M3
+# shapes within a gcell of the guides of the nets to route are therefore also
+# copied into obstructions for the run (run e04).
+set corner_layers {M2 M3}
+set gcell_x [[$block getGCellGrid] getGridX]
+set gcell [expr {[lindex $gcell_x 1] - [lindex $gcell_x 0]}]
+set near {}
+foreach net $to_route {
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    for {set x [expr {[$box xMin] / $gcell - 1}]} {$x <= [$box xMax] / $gcell + 1} {incr x} {
+      for {set y [expr {[$box yMin] / $gcell - 1}]} {$y <= [$box yMax] / $gcell + 1} {incr y} {
+        dict set near $x,$y 1
+      }
+    }
+  }
+}
+
+# M2 and M3 rectangles of a held shape that lie in the gcells above
+proc corner_rects {shape} {
+  global corner_layers gcell near
+  set rects {}
+  if {[llength $shape] == 3} {
+    lassign $shape via via_x via_y
+    foreach box [$via getBoxes] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getName] in $corner_layers} {
+        lappend rects [list $layer [expr {[$box xMin] + $via_x}] [expr {[$box yMin] + $via_y}] \
+          [expr {[$box xMax] + $via_x}] [expr {[$box yMax] + $via_y}]]
+      }
+    }
+  } elseif {[[lindex $shape 0] getName] in $corner_layers} {
+    lappend rects $shape
+  }
+  set found {}
+  foreach rect $rects {
+    lassign $rect layer x1 y1 x2 y2
+    set hit 0
+    for {set x [expr {$x1 / $gcell}]} {!$hit && $x <= $x2 / $gcell} {incr x} {
+      for {set y [expr {$y1 / $gcell}]} {$y <= $y2 / $gcell} {incr y} {
+        if {[dict exists $near $x,$y]} {
+          set hit 1
+          break
+        }
+      }
+    }
+    if {$hit} {
+      lappend found $rect
+    }
+  }
+  return $found
+}
+
 # Held nets lose their guides for the run, since the router rejects guides of
 # a special net (DRT-0218)
 set held {}
 set guides {}
+set obstructions_before [llength [$block getObstructions]]
+set corner_copies {}
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {[$net isSpecial] || $wire eq "NULL"} {
@@ -132,6 +189,9 @@ foreach net [$block getNets] {
   set swire [odb::dbSWire_create $net ROUTED]
   foreach shape [wire_shapes $wire] {
     odb::dbSBox_create $swire {*}$shape NONE
+    foreach rect [corner_rects $shape] {
+      lappend corner_copies [odb::dbObstruction_create $block {*}$rect]
+    }
   }
   foreach guide [$net getGuides] {
     lappend guides [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
@@ -142,14 +202,26 @@ foreach net [$block getNets] {
   $wire detach
   $net setSpecial
 }
-puts "ECO: [dict size $held] routed nets held"
+puts "ECO: [dict size $held] routed nets held, [llength $corner_copies] M2 and M3 shapes copied into obstructions"
 
 # Access points come from the repair stage's pin_access. The router's own pin
 # access crashes on held nets when it writes their access points back
 # (updateDbAccessPoints).
+# The route stops after iteration 4. In run r13's first pass the later
+# iterations took 14 of its 19 minutes and its peak of 22 GB in sweeps of the
+# whole block, and they left 18 markers against held wires where iteration 4
+# had left 12. Such markers go to the next pass with both nets released.
 set start [clock seconds]
-detailed_route -no_pin_access -output_drc $marker_report -droute_end_iter 30 -verbose 1
+detailed_route -no_pin_access -output_drc $marker_report -droute_end_iter 4 -verbose 1
 puts "ECO: detailed route [expr {[clock seconds] - $start}] s"
+
+# Copies removed
+foreach obstruction $corner_copies {
+  odb::dbObstruction_destroy $obstruction
+}
+if {[llength [$block getObstructions]] != $obstructions_before} {
+  utl::error FLW 82 "ECO route: [llength [$block getObstructions]] obstructions after the route, $obstructions_before before"
+}
 
 # Held nets back to their own wires and guides
 dict for {net record} $held {
