@@ -174,6 +174,42 @@ removed from e04's result) stopped with::
 
 and the same pass without the fault routed the net with no marker.
 
+Release 1.1's routed database
+-----------------------------
+
+The build of release 1.1 in run r15 (commit aba4838) ran out of its eight
+passes with the old route: 210 nets, then 24, and from the third pass on two
+pairs of nets took turns at 1 and 3 corner markers, until the last check
+failed the stage (run record r15). The stage of this change, run by
+``make`` on 8 threads from a copy of r15's ``5_3_1_eco_repair.odb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Nets routed
+     - Route
+     - Check
+     - Markers that decide
+   * - 1
+     - 210
+     - 245 s (199 s routing), 10.7 GB
+     - 211 s, 6.7 GB
+     - 51 of the router's, 18 of the checker's between nets (20 nets)
+   * - 2
+     - 20
+     - 130 s (85 s routing), 7.3 GB
+     - 108 s
+     - none
+   * - 3 to 8
+     - none
+     - 1 to 2 s each
+     - 1 to 2 s each
+     - none
+
+The old stage took 687 s for the first route alone and never reached a clean
+pass. Run r16 is the full build with this stage.
+
 Not checked
 -----------
 

@@ -220,3 +220,25 @@ from synthesis, without the eight SRAMs (11,007 um2 by their Liberty).
      - +4.2 ps (global route)
      - 0
      - not routed
+   * - :doc:`e04_eco_convergence`
+     - 37bcfd9 ECO scripts, databases of r13 and r15
+     - 2
+     - ECO route and check passes
+     - 51,645 and 52,207
+     - 6,520 and 6,595
+     - +13.8 (r13's database, ECO extraction)
+     - 0.0
+     - +3.09 ps at FF (r13's database)
+     - 0
+     - 0 markers between nets after two passes on both
+   * - :doc:`r15_release_trial`
+     - aba4838
+     - 2
+     - ECO stage, stopped after eight passes (FLW-71)
+     - 52,207
+     - 6,595
+     - +28.7 (routed, extracted, before the ECO)
+     - 0.0
+     - -6.1 ps (before the ECO's repair)
+     - 0
+     - 0 router markers after detailed route; 3 checker markers between nets after the last ECO pass
