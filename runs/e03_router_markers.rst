@@ -157,6 +157,34 @@ ones. For the r12 row both scripts ran on its database through
 ``MARKERS_DB``. For the last row the markers were copied from the log into
 the script's marker table and measured on a DEF of that pass.
 
+Release 1.1's routed database
+-----------------------------
+
+The same target on a copy of run r15's ``5_2_route.odb`` (commit aba4838,
+the routed database that run r16 repeats) found 662 markers: 616 on one net
+and 46 between nets, 50 of them naming a clock net and none a net with the
+tree's non-default rule. By rule they fall as on r13 (end-of-line keep-out
+456, metal spacing 118, end-of-line spacing 40, corner spacing 31, minimum
+width 17, all on M2 to M5). Held against the drawn metal:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Drawn metal
+     - Markers
+   * - inside the net's own metal
+     - 613
+   * - between nets, at or above the rule
+     - 46
+   * - between pieces of one net, at or above the rule
+     - 2
+   * - outside the net's metal, the metal in one piece
+     - 1
+
+The last is a corner-spacing marker on M2 at (94.595, 39.888) um on
+``net3592``, a case the measurement does not settle. Sign-off's DRC of run
+r16, which routes the same database, judges the drawn shapes there.
+
 Fix
 ---
 
