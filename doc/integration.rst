@@ -64,7 +64,8 @@ clock-to-output and hide hold misses in the core. The constraints are those of
 ``blt.sdc`` less its ``set_driving_cell`` lines, because the tool adds each
 driver's delay to the arcs while the core times its own drivers. The pin
 capacitances are the block's own and leave out the 5 and 10 fF outside loads
-of the SDC (``clk`` has 14.39 fF in the SS model of run r13). The clock is
+of the SDC (``clk`` has 2.88 fF in the SS model of run r16, the input of one
+buffer beside the pin). The clock is
 propagated through the block's tree and ``scan_en`` is held low, so
 ``scan_en`` has no arc. Inputs have setup and hold checks against ``clk`` at
 the pin, which include the insertion delay given by the clock-tree arcs of
@@ -95,27 +96,27 @@ bank's typical view and ``blt.sdc``. It fails on any warning, on a loaded net
 without parasitics and on an unconstrained endpoint, and reports the slack,
 which the sign-off command judges.
 
-.. list-table:: Hand-off views of run r13 timed in OpenSTA (estimates)
+.. list-table:: Hand-off views of run r16 timed in OpenSTA (estimates)
    :header-rows: 1
 
    * - Corner
      - Worst setup slack
      - Worst hold slack
    * - SS
-     - +13.70 ps
-     - +10.45 ps
+     - +28.74 ps
+     - +15.68 ps
    * - FF
-     - +195.52 ps
-     - +3.09 ps
+     - +203.50 ps
+     - +4.45 ps
 
 Paths to and from the banks are timed with the SRAM's typical-only view under
 a 10% derate, so every figure of the table is an estimate. No port path passes
-through a bank. The worst hold path at FF is on ``pb_data[69]`` into its
-backend write entry, where the SDC's minimum input delay of 0 ps at the
-reference clock pin meets a register clocked 36 ps after that pin. The port's
-hold buffer covers it with 3.09 ps to spare. A real driver at the top adds
-its own clock-to-output, but there is little margin. Sign-off, with its own
-extraction, gives +2.95 ps for hold at FF in run r13.
+through a bank. Sign-off, with its own extraction, gives the same worst
+slacks in run r16, and its worst hold path at FF lies inside the block, from
+the tracker's resolve stage into its attachment format registers. Port
+inputs are captured by registers clocked after the reference pin, so a real
+driver at the top, which adds its own clock-to-output, only adds hold margin
+there.
 
 ``make handoff-check-bad`` (an SS model without ``cmd_valid``),
 ``make handoff-check-hole-bad`` (an abstract obstructed over the hole on M3)
@@ -187,11 +188,14 @@ Clock and reset
 ``clk`` is the only clock. It runs at 1.125 GHz (888.8 ps at SS, 0.63 V,
 100 C) in functional mode and at 200 MHz in scan shift. The block builds its
 own tree from the ``clk`` pin. The insertion delay from the pin to the mean
-register arrival is 331.8 ps at SS and 201.9 ps at FF (run r13, extracted),
+register arrival is 358.7 ps at SS and 225.0 ps at FF (run r16, extracted),
 and the Liberty views include it. The core's tree must deliver ``clk`` to the
 block's pin early by that amount so that the block's registers meet the
-neighbors' registers at the mean. The SRAMs inside are clocked 91.9 to 113.8 ps
-ahead of the registers at SS (run r13), which stays inside the block.
+neighbors' registers at the mean. The SRAMs inside are clocked 78.0 to 106.1 ps
+ahead of the registers at SS (run r16), which stays inside the block. Each
+SRAM's clock passes a clock gate that opens only in cycles in which the bank
+may be accessed, so the SRAM clock pins toggle in about 18% of cycles at the
+workload.
 
 ``rst_n`` is synchronous and active low, sampled on ``clk``, and is timed
 like any other input. The block has one clock domain, so a reset resets all
@@ -235,11 +239,13 @@ to its centre line than the layer's spacing plus half its width.
 
 .. include:: generated/keepout.rst
 
-In run r13, 103 signal nets cross on M6 and 16 on M7, 105 nets in all.
-Among them are 19 read data nets of bank 3, one clock net
-(``clknet_4_3__leaf_clk`` on M7) and one clock gate enable on M6
-(``u_blit.u_gather_west.g_window[0].u_gate.enable``). Most of the rest (69)
-are nets that timing repair buffered and named itself. A pair of M6 straps,
+In run r16, 119 signal nets cross on M6 and 22 on M7, 123 nets in all.
+Among them are 18 read data nets of bank 3, four nets of the clock tree
+(``clknet_0_clk``, ``clknet_5_6_0_clk``, ``clknet_5_7_0_clk`` and
+``clknet_1_0_0_clk_regs``) and the two clock gate enables of the west gather
+windows (``u_blit.u_gather_west.g_window[0].u_gate.enable`` and
+``g_window[1]``). The other 99 carry names that synthesis or timing repair
+gave them. A pair of M6 straps,
 one ``VDD`` and one ``VSS``, crosses the hole every 5.4 um. Two pairs of M7
 straps and one pair each of M8 and M9 cross it as well.
 
@@ -251,13 +257,13 @@ with a supply of its own needs that supply brought in from the core on M8 or
 M9 between our straps, and down through free M7 and M6 tracks over the hole.
 
 The monitor's signals can leave the hole upwards. M7 carries few of our wires
-near the hole, and in run r13 about 316 of its tracks run free from the hole
+near the hole, and in run r16 about 300 of its tracks run free from the hole
 to the north edge and to the south edge. M8 and M9 carry only our straps, so
 their tracks between the straps are free across the whole block. M6 is the
-busy layer: only about 30 of its tracks are free from the hole to either the
-west or the east edge, so the signals should not leave sideways on M6.
+busy layer: only 40 of its tracks are free from the hole to the west edge and
+27 to the east edge, so the signals should not leave sideways on M6.
 
-The free tracks are those of run r13. Our flow reserves none of them, so every
+The free tracks are those of run r16. Our flow reserves none of them, so every
 new routing run can move or take them. The following has to be agreed with
 core integration before the release:
 
@@ -283,7 +289,8 @@ The static IR-drop limit is 3% of the supply per rail, and the drops of the
 block and of the levels above it add. The block's share is stated as the whole
 3%, measured at its M9 pins, to be split with the level above. The sign-off
 analysis counts 3 mW for each SRAM at one access a cycle (24 mW for the eight)
-and the logic at the activity of the sustained workload.
+and the logic, the SRAMs' clock pins included, at the activity of the
+sustained workload.
 
 .. list-table::
    :header-rows: 1
@@ -291,9 +298,10 @@ and the logic at the activity of the sustained workload.
    * - Figure
      - Value
    * - Power at the sustained workload
-     - 79.9 mW at TT, 49.6 mW of it in the banks (run r13)
+     - 54.1 mW at TT, 29.7 mW of it in the banks and 6.8 mW in the clock
+       network (run r16; release 1.0 took 79.9 mW in run r13)
    * - Worst static drop
-     - 1.03% (7.2 mV) of the supply, fed over the M9 pins (run r13)
+     - 0.93% (6.5 mV) of the supply, fed over the M9 pins (run r16)
 
 Scan
 ----
@@ -311,8 +319,8 @@ has only an inverted output, and each flop's ``QN`` drives the next flop's
 ``SI`` with no inverter between them, so a chain inverts when it holds an odd
 number of flops. A tester takes the lengths from the file that belongs to the
 delivered netlist, because they can move by one between placements. In the
-database of run r13 (8,263 flops) chains 2, 4, 6, 9, 11, 13 and 15 hold 517
-flops and invert, and the other 9 hold 516 and do not invert.
+database of run r16 (8,403 flops) chains 5, 10 and 15 hold 526 flops and do
+not invert, and the other 13 hold 525 and invert.
 
 ``scan_en`` is timed with a multicycle of 5 cycles, so it may change only
 while the clock is stopped, at least 5 shift-clock cycles (25 ns) after the

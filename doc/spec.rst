@@ -642,7 +642,7 @@ floorplan script rounds the width to four sites (0.216 um) and the height to
 the 2.16 um period at which rows (0.27 um) and M4 tracks (0.048 um) line up,
 so that the macro pins land on tracks. The die adds 2.16 um on the west and
 east and 3.24 um on the north and south. From the first synthesis run the
-cells are 6,548 um2 at two lanes (run r01). In run r13 the core is
+cells are 6,548 um2 at two lanes (run r01). In run r16 the core is
 217.296 x 178.200 um and the die 221.616 x 184.680 um.
 
 Two macros stacked in a column need 168 um plus their halos, so the height must
@@ -902,8 +902,8 @@ Static IR drop must stay within 3% of the supply on each rail, counting 3 mW
 for each SRAM at one access a cycle (24 mW for the eight) plus the logic power
 of the sustained workload. At the typical 0.7 V of the sign-off power analysis
 that is 21 mV. The whole 3% is the block's share at its M9 pins until
-integration splits it with the level above. The measured drop is 1.03%
-(7.2 mV) at 79.9 mW (run r13).
+integration splits it with the level above. The measured drop is 0.93%
+(6.5 mV) at 54.1 mW (run r16).
 
 Flops and clock buffers are LVT. Logic is mapped from the LVT, RVT and SLVT
 libraries together, and SLVT may make up at most 32% of the cells, counted on

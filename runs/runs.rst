@@ -242,3 +242,14 @@ from synthesis, without the eight SRAMs (11,007 um2 by their Liberty).
      - -6.1 ps (before the ECO's repair)
      - 0
      - 0 router markers after detailed route; 3 checker markers between nets after the last ECO pass
+   * - :doc:`r16_release`
+     - 37bcfd9
+     - 2
+     - sign-off, SIGNOFF PASS (release 1.1)
+     - 52,199
+     - 6,595
+     - +28.7 (sign-off, SS)
+     - 0.0
+     - +4.45 ps at FF (sign-off)
+     - 0
+     - 0 router markers, 0 judged DRC markers
