@@ -15,6 +15,11 @@ minutes in the ECO stage. The ECO's repair changed 210 nets. Its first route
 pass left 51 of the router's markers and 18 of the checker's between nets,
 on 20 nets, and the second pass routed those 20 with no marker left.
 
+Global route left no overflow, and after repair on the guides setup was
++2.6 ps and hold +4.2 ps, as in run r14::
+
+   Global route overflow: 0 (horizontal 0, vertical 0)
+
 Sign-off
 --------
 
