@@ -14,6 +14,13 @@ SHELL := /bin/bash
 DESIGN_JSON ?= design.json
 FLOW_DIR ?= build/blt
 export FLOW_DIR
+# The functional period in ps that the flow closes at, read by flow/config.tcl
+# and constraints/blt.sdc: the 1.25 GHz grade. Sign-off judges the one layout
+# at 800 ps (signoff/blt_1250.toml) and at 888.8 ps (signoff/blt.toml), each
+# configuration setting the variable in its modes. A build made at another
+# period must start from synthesis.
+BLT_PERIOD_PS ?= 800
+export BLT_PERIOD_PS
 STAGE_TIMEOUT ?= 30m
 
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
@@ -38,7 +45,7 @@ $(FLOW_DIR)/synth.v: $(RTL_FILES) flow/synth.tcl flow/blt_clock_gate.sv flow/abc
 	echo "synth $$(( $$(date +%s) - start )) s" >> $(FLOW_DIR)/runtimes.txt; \
 	if [ $$status -ne 0 ]; then tail -20 $(FLOW_DIR)/synth.log; exit $$status; fi
 
-$(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/synth.v flow/floorplan.tcl $(CONSTRAINTS) $(FLOW_SETTINGS)
+$(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/synth.v flow/floorplan.tcl flow/release_1_1_pins.tsv $(CONSTRAINTS) $(FLOW_SETTINGS)
 	$(call stage,floorplan)
 
 $(FLOW_DIR)/2_2_scan.odb: $(FLOW_DIR)/2_1_floorplan.odb flow/scan_replace.tcl
@@ -71,7 +78,7 @@ check-floorplan: $(FLOW_DIR)/3_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl -log $(FLOW_DIR)/check_floorplan.log
 
 # The same check must reject a database in which one bank is flipped, the
-# die is 2.16 um wider and the keep-out 4 um further east
+# die is 2.16 um wider, the keep-out 4 um further east and one pin moved
 define flip_bank
 set block [ord::get_db_block]
 foreach inst [$$block getInsts] {
@@ -92,6 +99,7 @@ foreach blockage [$$block getBlockages] {
     odb::dbBlockage_destroy $$blockage
   }
 }
+place_pin -pin_name cmd_last -layer M6 -location {0 150.016} -pin_size {0.384 0.032} -force_to_die_boundary
 write_db $(FLOW_DIR)/check_flipped.odb
 endef
 export flip_bank
@@ -102,14 +110,14 @@ check-floorplan-bad: $(FLOW_DIR)/3_place.odb
 	@$(OPENROAD) $(FLOW_DIR)/flip_bank.tcl > /dev/null
 	@if CHECK_DB=$(FLOW_DIR)/check_flipped.odb $(OPENROAD) scripts/check_floorplan.tcl \
 	    -log $(FLOW_DIR)/check_floorplan_bad.log > /dev/null; then \
-	  echo "check_floorplan accepted a database with bank 5 flipped, a wider die and a moved keep-out"; exit 1; \
+	  echo "check_floorplan accepted a database with bank 5 flipped, a wider die, a moved keep-out and a moved pin"; exit 1; \
 	fi
 	@grep "^FAIL" $(FLOW_DIR)/check_floorplan_bad.log
-	@for item in aspect keepout_placement bank; do \
+	@for item in aspect keepout_placement bank outline_die pin_positions; do \
 	  grep -q "^FAIL $$item" $(FLOW_DIR)/check_floorplan_bad.log \
 	    || { echo "check_floorplan did not report $$item on the bad database"; exit 1; }; \
 	done
-	@echo "check_floorplan rejected the flipped bank, the die and the keep-out, as it must"
+	@echo "check_floorplan rejected the flipped bank, the die, the keep-out and the moved pin, as it must"
 
 # CI: the flow through placement, then the floorplan check and its negative case
 flow-ci: check-floorplan check-floorplan-bad
@@ -249,7 +257,23 @@ $(FLOW_DIR)/reports/clock_final.rpt: $(FLOW_DIR)/6_final.slow.spef $(FLOW_DIR)/6
 	  -log $(FLOW_DIR)/clock_final.log > /dev/null || tail -20 $(FLOW_DIR)/clock_final.log; \
 	test -s $@
 
-.PHONY: clock-final
+# The same check must fail against a release 1.1 insertion 20 ps lower at SS
+.PHONY: clock-final clock-final-bad pin-reference
+clock-final-bad: $(FLOW_DIR)/6_final.slow.spef $(FLOW_DIR)/6_final.fast.spef
+	@reference=$$(awk '/^set release_insertion /{gsub(/[{}]/, ""); printf "slow %.1f fast %s", $$4 - 20, $$6}' flow/config.tcl); \
+	if CLOCK_INSERTION_REFERENCE="$$reference" CLOCK_DB=$(FLOW_DIR)/6_final.odb CLOCK_REPORT=$(FLOW_DIR)/reports/clock_final_bad.rpt \
+	    $(OPENROAD) scripts/clock_report.tcl -log $(FLOW_DIR)/clock_final_bad.log > /dev/null; then \
+	  echo "clock_report accepted an insertion 20 ps from its reference ($$reference)"; exit 1; \
+	fi
+	@grep "insertion at slow: .*FAIL" $(FLOW_DIR)/reports/clock_final_bad.rpt
+	@echo "clock_report rejected the insertion against a moved reference, as it must"
+
+# Release 1.1's outline and pin boxes, which the floorplan places and its
+# check holds every build to (make pin-reference RUN=r16 FLOW_DIR=...)
+pin-reference: $(FLOW_DIR)/6_final.odb scripts/pin_reference.tcl
+	@test -n "$(RUN)" || { echo "pin-reference: name the run, as in RUN=r16" >&2; exit 1; }
+	CHECK_DB=$< RUN=$(RUN) PIN_REFERENCE=flow/release_1_1_pins.tsv $(OPENROAD) scripts/pin_reference.tcl
+
 clock-final: $(FLOW_DIR)/6_final.slow.spef $(FLOW_DIR)/6_final.fast.spef
 	@CLOCK_DB=$(FLOW_DIR)/6_final.odb CLOCK_REPORT=$(FLOW_DIR)/reports/clock_final_check.rpt $(OPENROAD) \
 	  scripts/clock_report.tcl -log $(FLOW_DIR)/clock_final_check.log > /dev/null \
@@ -314,7 +338,7 @@ SIGNOFF_OUT ?= build/signoff/blt
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, the figures that later
 # runs are held to
 SIGNOFF_FLAGS ?=
-FINAL_CHECKS = scan-flush scan-flush-bad reset-x reset-x-bad final-floorplan final-vt clock-final shift-timing shift-timing-bad handoff-check handoff-check-bad handoff-check-hole-bad handoff-check-empty-bad \
+FINAL_CHECKS = scan-flush scan-flush-bad reset-x reset-x-bad final-floorplan final-vt clock-final clock-final-bad shift-timing shift-timing-bad handoff-check handoff-check-bad handoff-check-hole-bad handoff-check-empty-bad \
   output-drivers output-drivers-bad dangling-final dangling-bad gate-check-bad bank-clock-activity bank-clock-activity-bad
 
 # The banks' clock pins in sign-off's power run. The activity comes from the
@@ -336,13 +360,26 @@ bank-clock-activity-bad:
 	@grep "^FAIL" $(FLOW_DIR)/activity_bad.log
 	@echo "bank_clock_activity rejected the missing clock pin, as it must"
 
+# Both speed grades judge the one build: blt at 888.8 ps and blt_1250 at
+# 800 ps. The two runs go one after the other, since each renews its own rows
+# of runs/signoff.csv with --record. The release runs follow the project's
+# checks, side by side, since they record nothing.
+SIGNOFF_OUT_1250 ?= build/signoff/blt_1250
+SIGNOFF_RELEASE_OUT ?= build/signoff_release
 .PHONY: signoff final-floorplan final-vt
 signoff: final handoff
 	@status=0; \
 	signoff run signoff/blt.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/blt_1250.toml -j 8 --out $(SIGNOFF_OUT_1250) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(FINAL_CHECKS); do \
 	  $(MAKE) -s $$check || { echo "make signoff: $$check FAILED"; status=1; }; \
 	done; \
+	mkdir -p $(SIGNOFF_RELEASE_OUT); \
+	signoff run signoff/blt.toml --release -j 7 --out $(SIGNOFF_RELEASE_OUT)/blt > $(SIGNOFF_RELEASE_OUT)/blt.log 2>&1 & blt_job=$$!; \
+	signoff run signoff/blt_1250.toml --release -j 7 --out $(SIGNOFF_RELEASE_OUT)/blt_1250 > $(SIGNOFF_RELEASE_OUT)/blt_1250.log 2>&1 & fast_job=$$!; \
+	wait $$blt_job || { echo "make signoff: release run of blt FAILED"; status=1; }; \
+	wait $$fast_job || { echo "make signoff: release run of blt_1250 FAILED"; status=1; }; \
+	tail -n 2 $(SIGNOFF_RELEASE_OUT)/blt.log $(SIGNOFF_RELEASE_OUT)/blt_1250.log; \
 	exit $$status
 
 final-floorplan: $(FLOW_DIR)/6_final.odb

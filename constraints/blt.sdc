@@ -1,7 +1,17 @@
 # blt functional constraints, times in ps and capacitances in fF
 
-# Core clock, 1.125 GHz
-create_clock -name clk -period 888.8 [get_ports clk]
+# Core clock. The period is the mode variable BLT_PERIOD_PS: 888.8 ps for the
+# 1.125 GHz grade (the default) and 800 ps for the 1.25 GHz grade, one layout
+# judged at both
+if {[info exists ::env(BLT_PERIOD_PS)] && $::env(BLT_PERIOD_PS) ne ""} {
+  set blt_period_ps $::env(BLT_PERIOD_PS)
+} else {
+  set blt_period_ps 888.8
+}
+if {![string is double -strict $blt_period_ps] || $blt_period_ps < 700 || $blt_period_ps > 888.8} {
+  error "BLT_PERIOD_PS must be a period in ps from 700 to 888.8, not '$blt_period_ps'"
+}
+create_clock -name clk -period $blt_period_ps [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

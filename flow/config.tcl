@@ -48,8 +48,14 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # weak SDFHx1 output into a wide fanout was the start of the worst paths
 set repair_dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF*}
 
-# Functional clock in ps
-set clock_period 888.8
+# Functional clock in ps, which the flow closes at. The SDC reads the same
+# variable; the Makefile sets it to 800 ps, the 1.25 GHz grade, and the one
+# layout is judged at 888.8 ps as well.
+if {[info exists ::env(BLT_PERIOD_PS)] && $::env(BLT_PERIOD_PS) ne ""} {
+  set clock_period $::env(BLT_PERIOD_PS)
+} else {
+  set clock_period 888.8
+}
 
 # Fanout bound for electrical repair, so that scan_en and the other wide nets
 # get a buffer tree
@@ -189,21 +195,34 @@ set clock_leaf_buffer BUFx4_ASAP7_75t_L
 # Bank clock branches. Each bank's clock pin must be at least 45 ps ahead of
 # the register mean at FF, because the bank's typical view applies its 50 ps
 # input hold at every corner. The branches aim 13 ps beyond that, since the
-# tree's mean and the branches move by up to 5 ps once repair, legalization
-# and extraction are done (run r10), and the tap choice is coarse. The stage
-# fails when a bank is under 50 ps before routing. The far
-# banks lie about 250 um from the clock port, so their branches need
+# tree's mean and the branches move by up to 7 ps once repair, legalization
+# and extraction are done (runs r10 and r16), and the tap choice is coarse.
+# The far banks lie about 250 um from the clock port, so their branches need
 # repeaters, spaced for the root buffer driving M5, and the register tree gets
 # a common delay at its root until even those branches come early enough.
 # Each branch ends in the bank's clock gate, sized for the macro's 25 fF
 # clock pin, and the first estimate of a branch allows 20 ps for the tap
 # buffer and the gate.
+#
+# Every ps of lead beyond what a bank needs is taken from the paths into its
+# pins (A1 and the writes), so the tap buffer's strength then trims each
+# branch toward 9 ps beyond the 45. The taps stay where the coarse choice put
+# them, because the taps load the register tree and moving them moves its
+# insertion delay, which the GPU core is balanced to. The stage fails when a
+# bank is under 50 ps before routing.
+# Register mean insertion of release 1.1 (run r16, extracted) in ps, which
+# the GPU core's tree is balanced to
+set release_insertion {slow 358.7 fast 225.0}
+set release_insertion_tolerance 10.0
+
 set sram_gate_cell ICGx4_ASAP7_75t_L
 set sram_branch_fixed 20.0
 set sram_branch_spacing 90.0
 set sram_clock_target 58.0
+set sram_trim_target 54.0
 set sram_clock_minimum 45.0
 set sram_clock_floor 50.0
+set sram_trim_buffers {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L}
 
 # Timing repair after the tree, in ps. Setup repair works on the worst
 # endpoint and stops, since most failing endpoints share their logic.

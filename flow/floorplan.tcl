@@ -30,28 +30,29 @@ foreach inst [$block getInsts] {
 # flipped one's 1.08 um above, so the core starts 1.08 um above a multiple and
 # its height is a multiple plus 1.08 um, so that the top macros also end
 # within a row of the top. The die, which the abstract gives as the block's
-# size, is 1.2:1. With the margins below, every such height gives a core width
-# on the 0.216 um grid of four sites, so the ratio is exact, and the height is
-# the one whose core comes nearest 46% utilization.
-set utilization 0.46
+# size, is 1.2:1.
+#
+# The outline was fixed at the RTL freeze and is a fixed figure here: release
+# 1.1's die of 221.616 x 184.680 um and core of 217.296 x 178.200 um (82
+# periods of 2.16 um and a half). It was chosen as the height whose core came
+# nearest 46% utilization of the frozen netlist. Recomputing it on every build
+# would move the die, the keep-out and every pin when synthesis at a shorter
+# period adds 3% of area, and the 1.25 GHz grade must be a drop-in for the
+# 1.125 GHz one. The stage fails if the cells and banks no longer fit at a
+# utilization of 55% or less.
 set aspect 1.2
 set row_height 0.27
 set site_width 0.054
 set track_period 2.16
 set margin_x $track_period
 set margin_y [expr {$track_period * 1.5}]
+set width 217.296
+set height 178.200
 set used_area [expr {$cell_area + $macro_area}]
-set best ""
-for {set periods 60} {$periods <= 120} {incr periods} {
-  set height [expr {$periods * $track_period + $track_period / 2}]
-  set die_height [expr {$height + 2 * $margin_y}]
-  set width [expr {round(($aspect * $die_height - 2 * $margin_x) / ($site_width * 4)) * $site_width * 4}]
-  set miss [expr {abs($used_area / ($width * $height) - $utilization)}]
-  if {$best eq "" || $miss < [lindex $best 0]} {
-    set best [list $miss $width $height]
-  }
+set utilization [expr {$used_area / ($width * $height)}]
+if {$utilization > 0.55} {
+  utl::error FLW 10 [format "Cells and banks take %.1f%% of the fixed core" [expr {100 * $utilization}]]
 }
-lassign $best - width height
 
 set core_x0 $margin_x
 set core_y0 $margin_y
@@ -223,86 +224,48 @@ foreach inst [$block getInsts] {
 #
 # West: command stream and tokens, then the pixel backend, from the top down.
 # East: tile load, then tile store. North: scan inputs, clock in the middle,
-# then scan outputs. West and east pins use M6 where a macro column covers the
-# edge, since the macros block M1 to M4, and M4 elsewhere.
-proc bus_pins {names} {
-  set pins {}
-  foreach name $names {
-    set bits {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-      set port [$bterm getName]
-      if {$port eq $name} {
-        lappend bits [list 0 $port]
-      } elseif {[regexp {^(\w+)\[(\d+)\]$} $port -> base index] && $base eq $name} {
-        lappend bits [list $index $port]
-      }
-    }
-    if {![llength $bits]} {
-      utl::error FLW 8 "No port $name"
-    }
-    foreach bit [lsort -integer -index 0 $bits] {
-      lappend pins [lindex $bit 1]
+# then scan outputs. West and east pins are on M6 where a bank column covers
+# the edge, since the banks block M1 to M4, and on M4 elsewhere. Every pin box
+# is release 1.1's (run r16), read from its table, because the GPU core's
+# floorplan takes either speed grade in the same place. Placing them again
+# by place_pin moved five pins by a track.
+set stream [open flow/release_1_1_pins.tsv]
+set pin_lines [split [read $stream] \n]
+close $stream
+set placed 0
+foreach line $pin_lines {
+  set fields [split $line \t]
+  if {[lindex $fields 0] eq "die" || [lindex $fields 0] eq "core"} {
+    set box [expr {[lindex $fields 0] eq "die" ? [$block getDieArea] : [$block getCoreArea]}]
+    if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ne [lrange $fields 1 end]} {
+      utl::error FLW 11 "The [lindex $fields 0] differs from release 1.1's"
     }
   }
-  return $pins
+  if {[lindex $fields 0] ne "pin"} {
+    continue
+  }
+  lassign [lrange $fields 1 end] name layer x0 y0 x1 y1
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 8 "No port $name"
+  }
+  foreach old [$bterm getBPins] {
+    odb::dbBPin_destroy $old
+  }
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+  $pin setPlacementStatus PLACED
+  incr placed
 }
 
-proc on_track {value offset pitch} {
-  return [expr {$offset + round(($value - $offset) / $pitch) * $pitch}]
-}
-
-# Spreads pins evenly from start to end along one edge, in the given order
-proc place_edge {edge pins start end covered} {
-  set die [[ord::get_db_block] getDieArea]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set count [llength $pins]
-  set step [expr {($end - $start) / max(1, $count - 1)}]
-  set index 0
-  foreach pin $pins {
-    set along [expr {$start + $index * $step}]
-    incr index
-    if {$edge eq "north"} {
-      set x [on_track $along 0.012 0.048]
-      place_pin -pin_name $pin -layer M5 -location [list $x [expr {[$die yMax] / double($dbu)}]] \
-        -pin_size {0.024 0.384} -force_to_die_boundary
-      continue
-    }
-    set layer M4
-    foreach span $covered {
-      if {$along >= [lindex $span 0] && $along <= [lindex $span 1]} {
-        set layer M6
-      }
-    }
-    if {$layer eq "M6"} {
-      set y [on_track $along 0.016 0.064]
-      set size {0.384 0.032}
-    } else {
-      set y [on_track $along 0.012 0.048]
-      set size {0.384 0.024}
-    }
-    set x [expr {$edge eq "west" ? 0 : [$die xMax] / double($dbu)}]
-    place_pin -pin_name $pin -layer $layer -location [list $x $y] -pin_size $size -force_to_die_boundary
+set ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    incr ports
   }
 }
-
-set covered {}
-foreach y $row_y {
-  lappend covered [list [expr {$y - $halo}] [expr {$y + $sram_height + $halo}]]
-}
-
-set west [bus_pins {cmd_valid cmd_ready cmd_data cmd_last cpl_valid cpl_ready cpl_token
-  pb_valid pb_ready pb_addr pb_data}]
-set east [bus_pins {ld_req_valid ld_req_ready ld_req_tile ld_req_rows ld_req_words ld_req_tag
-  ld_valid ld_ready ld_data ld_tag ld_last st_valid st_ready st_data st_first st_last st_tile}]
-set north [bus_pins {scan_in scan_en clk rst_n scan_out}]
-
-place_edge west [lreverse $west] [expr {$core_y0 + 2}] [expr {$core_y1 - 2}] $covered
-place_edge east [lreverse $east] [expr {$core_y0 + 2}] [expr {$core_y1 - 2}] $covered
-place_edge north $north [expr {$core_x0 + 0.1 * $width}] [expr {$core_x0 + 0.9 * $width}] {}
-
-set placed [llength [concat $west $east $north]]
-if {$placed != [llength [$block getBTerms]]} {
-  utl::error FLW 9 "Placed $placed of [llength [$block getBTerms]] ports"
+if {$placed != $ports} {
+  utl::error FLW 9 "Placed $placed of $ports ports"
 }
 
 write_db $build_dir/2_1_floorplan.odb

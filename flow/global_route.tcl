@@ -53,6 +53,8 @@ report_to $reports/global_route_before_repair.rpt {
   report_worst_slack -min
   report_tns -min
 }
+source scripts/stage_slack.tcl
+report_stage_slack $reports/global_route_stages_before_repair.rpt 30
 
 # Repair on the guides' parasitics. Each repair moves cells, so the nets that
 # legalization touched are routed again.
@@ -84,3 +86,4 @@ report_to $reports/global_route_timing.rpt {
   report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format summary
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
+report_stage_slack $reports/global_route_stages.rpt 30

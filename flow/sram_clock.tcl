@@ -391,6 +391,32 @@ dict for {bank branch} $branches {
   }
 }
 
+# Trim by tap buffer strength. A weaker tap buffer delays its branch by a
+# few ps, and a late miss counts four times, as in the rounds.
+foreach bank $banks {
+  set tap_buffer [dict get $branches $bank tap_buffer]
+  set pin [pin_name [$bank findITerm clk]]
+  set output_net [sta::find_net [[[$tap_buffer findITerm Y] getNet] getName]]
+  set input_net [sta::find_net [[[$tap_buffer findITerm A] getNet] getName]]
+  set best ""
+  foreach master_name $sram_trim_buffers {
+    $tap_buffer swapMaster [[ord::get_db] findMaster $master_name]
+    est::estimate_parasitic_net $output_net
+    est::estimate_parasitic_net $input_net
+    set goal [expr {[mean_clock_arrival clk fast] - $sram_trim_target}]
+    set measured [clock_arrival $pin fast]
+    set miss [expr {$measured > $goal ? 4.0 * ($measured - $goal) : $goal - $measured}]
+    if {$best eq "" || $miss < [lindex $best 0]} {
+      set best [list $miss $master_name $measured $goal]
+    }
+  }
+  lassign $best - master_name measured goal
+  $tap_buffer swapMaster [[ord::get_db] findMaster $master_name]
+  est::estimate_parasitic_net $output_net
+  est::estimate_parasitic_net $input_net
+  puts [format "  trim: %s with %s: %.1f ps at FF against a goal of %.1f" [$bank getName] $master_name $measured $goal]
+}
+
 # One buffer beside the clock pin drives everything that the port drove, so
 # the port sees a single input. It delays the register tree and the bank
 # branches alike.

@@ -38,8 +38,8 @@ set die [$block getDieArea]
 set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
 
-# Utilization at floorplan: synthesized cells and macros over the core, 46%
-# within half a point (the outline is rounded to whole rows and sites)
+# Utilization at floorplan, reported: the outline is fixed, so the share
+# follows the netlist
 set floorplan_db [odb::dbDatabase_create]
 odb::read_db $floorplan_db $floorplan_file
 set floorplan_block [[$floorplan_db getChip] getBlock]
@@ -52,7 +52,66 @@ foreach inst [$floorplan_block getInsts] {
 }
 set floorplan_core [$floorplan_block getCoreArea]
 set utilization [expr {100 * $used / (double([$floorplan_core dx]) * [$floorplan_core dy])}]
-result utilization [expr {abs($utilization - 46.0) <= 0.5}] [format "%.2f%% at floorplan (46 +- 0.5)" $utilization]
+puts [format "utilization: %.2f%% at floorplan" $utilization]
+
+# Drop-in for release 1.1: the same die, core and pin boxes as its final
+# database (run r16). PIN_REFERENCE replaces the table for the bad case.
+set reference_file [expr {[info exists ::env(PIN_REFERENCE)] ? $::env(PIN_REFERENCE) : "flow/release_1_1_pins.tsv"}]
+if {![file exists $reference_file]} {
+  puts "FAIL input: $reference_file is missing"
+  exit 1
+}
+set reference {}
+set stream [open $reference_file]
+foreach line [split [read $stream] \n] {
+  if {$line eq "" || [string match #* $line]} {
+    continue
+  }
+  set fields [split $line \t]
+  switch [lindex $fields 0] {
+    die - core {
+      dict set reference [lindex $fields 0] [lrange $fields 1 end]
+    }
+    pin {
+      dict lappend reference pins [lrange $fields 1 end]
+    }
+    default {
+      puts "FAIL input: unread line in $reference_file: $line"
+      exit 1
+    }
+  }
+}
+close $stream
+foreach key {die core pins} {
+  if {![dict exists $reference $key]} {
+    puts "FAIL input: no $key in $reference_file"
+    exit 1
+  }
+}
+foreach {name box} [list die $die core $core] {
+  set drawn [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  result outline_$name [expr {$drawn eq [dict get $reference $name]}] \
+    "$name [lmap value $drawn {microns $value}] um, release 1.1 [lmap value [dict get $reference $name] {microns $value}] um"
+}
+set drawn_pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      lappend drawn_pins [list [$bterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+set moved {}
+foreach pin [lsort [dict get $reference pins]] drawn [lsort $drawn_pins] {
+  if {$pin ne $drawn} {
+    lappend moved "[lindex $drawn 0] at {[lrange $drawn 1 end]}, release 1.1 {[lrange $pin 1 end]}"
+  }
+}
+result pin_positions [expr {![llength $moved]}] \
+  "[llength $drawn_pins] pin boxes, release 1.1 [llength [dict get $reference pins]], [llength $moved] differ [lrange $moved 0 2]"
 
 # Aspect ratio 1.2:1 of the die, which is the outline the abstract gives,
 # within 0.1% (the die is rounded to whole rows and tracks)

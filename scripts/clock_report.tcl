@@ -77,6 +77,27 @@ foreach corner $corners {
   lappend lines [format "%-8s %10.1f %10.1f %10.1f %10.1f" $corner $low $mean $high [expr {$high - $low}]]
 }
 
+# The GPU core's tree is balanced to release 1.1's register insertion (run
+# r16), so either speed grade must stay within 10 ps of it at SS and FF once
+# extracted. CLOCK_INSERTION_REFERENCE replaces the reference for the bad case.
+if {[info exists ::env(CLOCK_INSERTION_REFERENCE)]} {
+  set release_insertion $::env(CLOCK_INSERTION_REFERENCE)
+}
+lappend lines ""
+foreach corner $corners {
+  set reference [dict get $release_insertion $corner]
+  set shift [expr {[dict get $means $corner] - $reference}]
+  set verdict ""
+  if {$parasitics ne "extracted"} {
+    set verdict "  (estimate, not judged)"
+  } elseif {abs($shift) > $release_insertion_tolerance} {
+    set verdict "  FAIL, more than $release_insertion_tolerance ps from release 1.1"
+    incr failures
+  }
+  lappend lines [format "insertion at %s: %.1f ps, release 1.1 %.1f ps, %+.1f ps%s" \
+    $corner [dict get $means $corner] $reference $shift $verdict]
+}
+
 # Bank clock pins must be early against the register mean, by at least
 # sram_clock_minimum at FF
 lappend lines ""
@@ -147,7 +168,7 @@ close $stream
 puts [join $lines \n]
 
 if {$failures} {
-  puts "clock_report: $failures bank clock pins fail"
+  puts "clock_report: $failures checks fail"
   exit 1
 }
 puts "clock_report: passed"

@@ -1,0 +1,34 @@
+# The build and views that both speed grades judge
+design = "design.json"
+patience = 4
+
+# The flow's build folder; another copy of the flow can be judged with
+# -D flow=build/NAME
+[vars]
+flow = "build/blt"
+
+[files]
+synth = "$flow/synth.v"
+odb = "$flow/6_final.odb"
+gds = "$flow/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["model/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chained by location after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["cpl_token[3]", "cpl_token[2]"]
+reason = "token status codes are 0 to 3, so the two upper status bits of cpl_token are tied low"
+
+# Directed cases beside the main testbench
+[[extra_bench]]
+top = "blt_mutant_tb"
+files = ["tb/blt_model_pkg.sv", "tests/bench/blt_mutant_tb.sv"]
+plusargs = ["+test=reuse"]
