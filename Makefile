@@ -188,11 +188,39 @@ $(FLOW_DIR)/5_2_route.spef: $(FLOW_DIR)/5_2_route.odb flow/extract.tcl
 # on 4 threads.
 MARKERS_GCELL ?=
 MARKERS_NAME = route_markers$(if $(MARKERS_GCELL),_gcell$(MARKERS_GCELL))
+MARKERS_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+MARKERS_CELL_LEFS = $(foreach vt,L SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 .PHONY: route-markers
 route-markers: $(FLOW_DIR)/5_2_route.odb scripts/route_markers.tcl scripts/route_markers.py
 	$(call backend_stage,scripts/route_markers.tcl,route_markers,MARKERS_DB=$< MARKERS_GCELL=$(MARKERS_GCELL))
 	python3 scripts/route_markers.py $(FLOW_DIR)/reports/$(MARKERS_NAME).tsv $(FLOW_DIR)/reports/route_markers.def \
-	  $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(FLOW_DIR)/reports/$(MARKERS_NAME)_drawn.txt
+	  $(MARKERS_TECH_LEF) $(FLOW_DIR)/reports/$(MARKERS_NAME)_drawn.txt --cells $(MARKERS_CELL_LEFS) --check
+
+# The same on the final database, after the ECO and the fill, in a folder of
+# its own. About 7 minutes and 7 GB on 4 threads.
+.PHONY: route-markers-final route-markers-bad
+route-markers-final: $(FLOW_DIR)/6_final.odb scripts/route_markers.tcl scripts/route_markers.py
+	$(call backend_stage,scripts/route_markers.tcl,route_markers_final,MARKERS_DB=$< MARKERS_DIR=$(FLOW_DIR)/reports/final_markers)
+	python3 scripts/route_markers.py $(FLOW_DIR)/reports/final_markers/route_markers.tsv \
+	  $(FLOW_DIR)/reports/final_markers/route_markers.def $(MARKERS_TECH_LEF) \
+	  $(FLOW_DIR)/reports/final_markers/route_markers_drawn.txt --cells $(MARKERS_CELL_LEFS) --check
+
+# A net's via enclosure 8 nm across and 18 nm below the corner of its own cell
+# pin (19.7 nm against the 20 nm corner rule on M2), beside the same corner
+# with the wire running on past it, as on release 1.1's net3592
+route-markers-bad:
+	@mkdir -p $(FLOW_DIR)/reports
+	@if python3 scripts/route_markers.py tests/cases/route_markers_corner_bad.tsv tests/cases/route_markers_corner_bad.def \
+	    $(MARKERS_TECH_LEF) $(FLOW_DIR)/reports/route_markers_bad.txt --cells $(MARKERS_CELL_LEFS) --check \
+	    > $(FLOW_DIR)/route_markers_bad.log; then \
+	  echo "route_markers accepted a corner 19.7 nm from the net's own pin"; exit 1; fi
+	@grep "^FAIL route_markers: Corner Spacing M2 (1.2030, 0.4680) .* net:bad_corner: own pieces below the rule" \
+	    $(FLOW_DIR)/route_markers_bad.log \
+	  || { echo "route_markers did not report the corner of bad_corner"; exit 1; }
+	@if grep -q "^FAIL route_markers: .*good_corner" $(FLOW_DIR)/route_markers_bad.log; then \
+	  echo "route_markers rejected the corner of good_corner, whose wire runs on past it"; exit 1; fi
+	@echo "route_markers rejected the corner 19.7 nm from the net's own pin, as it must"
 
 # The ECO stage, on the routed database: tie split, clock pin buffers and
 # repair, then a route of the changed nets alone, with every other wire held
@@ -462,21 +490,44 @@ output-drivers-bad:
 	fi
 	@echo "output_drivers rejected the gated, tied, latched and undriven outputs, as it must"
 
-# Cells with an output that drives nothing, at placement and at the end. The
-# negative case adds two inverters to the placed database, one with its output
-# open and one on a net of its own, and passes only when both are reported.
-define unload_inverters
+# Cells that reach nothing, at placement and at the end. The negative case
+# adds to the placed database an inverter with its output open, one on a net
+# of its own, a chain of three inverters whose last output drives nothing, and
+# a flop with its output open, fed by an inverter from a half adder whose sum
+# is open. It passes only when the chain is reported at depth 3, every other
+# added cell but the inverter and the half adder is reported as dangling, and
+# the sum as an open output.
+define unload_cells
 set block [ord::get_db_block]
-set master [[ord::get_db] findMaster INVx1_ASAP7_75t_L]
+set inverter [[ord::get_db] findMaster INVx1_ASAP7_75t_L]
 set input [[$$block findBTerm scan_en] getNet]
-set open [odb::dbInst_create $$block $$master dangling_open]
+set open [odb::dbInst_create $$block $$inverter dangling_open]
 [$$open findITerm A] connect $$input
-set unloaded [odb::dbInst_create $$block $$master dangling_unloaded]
+set unloaded [odb::dbInst_create $$block $$inverter dangling_unloaded]
 [$$unloaded findITerm A] connect $$input
 [$$unloaded findITerm Y] connect [odb::dbNet_create $$block dangling_unloaded_y]
+set net $$input
+foreach stage {1 2 3} {
+  set cell [odb::dbInst_create $$block $$inverter dangling_chain_$$stage]
+  [$$cell findITerm A] connect $$net
+  set net [odb::dbNet_create $$block dangling_chain_$${stage}_y]
+  [$$cell findITerm Y] connect $$net
+}
+set half [odb::dbInst_create $$block [[ord::get_db] findMaster HAxp5_ASAP7_75t_L] dangling_half]
+[$$half findITerm A] connect $$input
+[$$half findITerm B] connect $$input
+set net [odb::dbNet_create $$block dangling_half_con]
+[$$half findITerm CON] connect $$net
+set feed [odb::dbInst_create $$block $$inverter dangling_feed]
+[$$feed findITerm A] connect $$net
+set net [odb::dbNet_create $$block dangling_feed_y]
+[$$feed findITerm Y] connect $$net
+set flop [odb::dbInst_create $$block [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_L] dangling_flop]
+[$$flop findITerm D] connect $$net
+[$$flop findITerm CLK] connect [[$$block findBTerm clk] getNet]
 write_db $(FLOW_DIR)/check_dangling.odb
 endef
-export unload_inverters
+export unload_cells
 
 .PHONY: dangling-place dangling-final dangling-bad
 dangling-place: $(FLOW_DIR)/3_place.odb
@@ -486,18 +537,25 @@ dangling-final: $(FLOW_DIR)/6_final.odb
 	CHECK_DB=$< $(OPENROAD) scripts/dangling_cells.tcl -log $(FLOW_DIR)/dangling_final.log
 
 dangling-bad: $(FLOW_DIR)/3_place.odb
-	@echo "read_db $(FLOW_DIR)/3_place.odb" > $(FLOW_DIR)/unload_inverters.tcl
-	@echo "$$unload_inverters" >> $(FLOW_DIR)/unload_inverters.tcl
-	@$(OPENROAD) $(FLOW_DIR)/unload_inverters.tcl > /dev/null
+	@echo "read_db $(FLOW_DIR)/3_place.odb" > $(FLOW_DIR)/unload_cells.tcl
+	@echo "$$unload_cells" >> $(FLOW_DIR)/unload_cells.tcl
+	@$(OPENROAD) $(FLOW_DIR)/unload_cells.tcl > /dev/null
 	@if CHECK_DB=$(FLOW_DIR)/check_dangling.odb $(OPENROAD) scripts/dangling_cells.tcl \
 	    -log $(FLOW_DIR)/dangling_bad.log > /dev/null; then \
-	  echo "dangling_cells accepted a database with two unloaded inverters"; exit 1; \
+	  echo "dangling_cells accepted a database with unloaded cells"; exit 1; \
 	fi
-	@for name in dangling_open dangling_unloaded; do \
+	@for name in dangling_open dangling_unloaded dangling_chain_1 dangling_chain_2 dangling_chain_3 dangling_flop; do \
 	  grep "^Dangling $$name " $(FLOW_DIR)/dangling_bad.log \
 	    || { echo "dangling_cells did not report $$name"; exit 1; }; \
 	done
-	@echo "dangling_cells rejected the two unloaded inverters, as it must"
+	@grep -q "^Dangling dangling_chain_1 .* level 3:" $(FLOW_DIR)/dangling_bad.log \
+	  && grep -q "^Chain [0-9]*: depth 3, 3 cells" $(FLOW_DIR)/dangling_bad.log \
+	  || { echo "dangling_cells did not report the chain of three at depth 3"; exit 1; }
+	@grep "^Open output dangling_half (HAxp5_ASAP7_75t_L) SN: no net" $(FLOW_DIR)/dangling_bad.log \
+	  || { echo "dangling_cells did not report the open sum of dangling_half"; exit 1; }
+	@if grep -q "^Dangling dangling_\(feed\|half\) " $(FLOW_DIR)/dangling_bad.log; then \
+	  echo "dangling_cells reported a cell that reaches a flop"; exit 1; fi
+	@echo "dangling_cells rejected the unloaded cells, the chain of three and the open sum, as it must"
 
 # ---------------------------------------------------------------------------
 # Hand-off views

@@ -20,6 +20,9 @@ END_OF_LINE_WIDTH = {"M2": 25, "M3": 25, "M4": 25, "M5": 25, "M6": 50, "M7": 50}
 KEEP_OUT = {"M2": (0, 13, 31), "M3": (0, 13, 31), "M4": (48, 24, 48), "M5": (48, 24, 48),
             "M6": (48, 32, 48), "M7": (48, 32, 48)}
 
+# What the drawn metal at a marker may show without a fault
+SETTLED = ("inside the net's own metal", "at or above the rule", "own pieces at or above the rule")
+
 # Shapes within this distance of a marker are read (nm)
 REACH = 300
 BIN = 2000
@@ -93,6 +96,139 @@ def read_def_vias(text):
     return vias
 
 
+def read_cell_geometry(paths):
+    """Pin and obstruction rectangles of every cell and macro, in nm, by master."""
+    cells = {}
+    for path in paths:
+        text = open(path).read()
+        for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1\s*$", text, re.S | re.M):
+            body = match.group(2)
+            size = re.search(r"^\s*SIZE (\S+) BY (\S+) ;", body, re.M)
+            origin = re.search(r"^\s*ORIGIN (\S+) (\S+) ;", body, re.M)
+            if not size or (origin and (float(origin.group(1)) or float(origin.group(2)))):
+                raise SystemExit(f"route_markers: {path} gives {match.group(1)} no size or an origin off zero")
+            pins = {}
+            for pin in re.finditer(r"^\s*PIN (\S+)(.*?)^\s*END \1\s*$", body, re.S | re.M):
+                pins[pin.group(1)] = lef_rectangles(pin.group(2))
+            obstruction = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", body, re.S | re.M)
+            cells[match.group(1)] = {
+                "size": (round(float(size.group(1)) * 1000), round(float(size.group(2)) * 1000)),
+                "pins": pins,
+                "obstructions": lef_rectangles(obstruction.group(1)) if obstruction else [],
+            }
+    return cells
+
+
+def lef_rectangles(body):
+    boxes = []
+    layer = None
+    for line in body.splitlines():
+        layer_match = re.match(r"\s*LAYER (\S+) ;", line)
+        if layer_match:
+            layer = layer_match.group(1)
+        rect = re.match(r"\s*RECT (\S+) (\S+) (\S+) (\S+) ;", line)
+        if rect:
+            boxes.append((layer, *[round(float(value) * 1000) for value in rect.groups()]))
+        elif re.match(r"\s*POLYGON", line):
+            raise SystemExit("route_markers: a cell LEF holds a polygon, which is not read")
+    return boxes
+
+
+def placed(box, origin, orientation, size):
+    """A master's box in the block, for the orientations that rows use."""
+    x1, y1, x2, y2 = box
+    x, y = origin
+    width, height = size
+    if orientation == "N":
+        return x + x1, y + y1, x + x2, y + y2
+    if orientation == "FS":
+        return x + x1, y + height - y2, x + x2, y + height - y1
+    if orientation == "FN":
+        return x + width - x2, y + y1, x + width - x1, y + y2
+    if orientation == "S":
+        return x + width - x2, y + height - y2, x + width - x1, y + height - y1
+    raise SystemExit(f"route_markers: orientation {orientation} of a placed cell is not read")
+
+
+def read_connections(text):
+    """Net of every cell pin, from the DEF's NETS section."""
+    connections = {}
+    section = text[text.index("\nNETS"):text.index("\nEND NETS")]
+    for statement in section.split(";"):
+        head = statement.split("+", 1)[0]
+        name = re.search(r"- (\S+)", head)
+        if not name:
+            continue
+        net = plain(name.group(1))
+        for inst, pin in re.findall(r"\( (\S+) (\S+) \)", head):
+            if inst != "PIN":
+                connections[(plain(inst), pin)] = net
+    return connections
+
+
+def read_cells(text, cells, shapes):
+    """Cell pins go with their nets, and obstructions and open pins with the cell."""
+    if "\nCOMPONENTS" not in text:
+        return
+    connections = read_connections(text)
+    section = text[text.index("\nCOMPONENTS"):text.index("\nEND COMPONENTS")]
+    for statement in section.split(";")[1:]:
+        head = re.match(r"\s*- (\S+) (\S+)", statement)
+        if not head:
+            continue
+        inst, master = plain(head.group(1)), head.group(2)
+        where = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+        if not where:
+            if "UNPLACED" in statement:
+                continue
+            raise SystemExit(f"route_markers: no placement read for {inst}")
+        x, y, orientation = where.groups()
+        if master not in cells:
+            raise SystemExit(f"route_markers: no LEF gives the master {master} of {inst}")
+        cell = cells[master]
+        outline = placed((0, 0, *cell["size"]), (int(x), int(y)), orientation, cell["size"])
+        if not shapes.near(outline):
+            continue
+        for pin, boxes in cell["pins"].items():
+            owner = connections.get((inst, pin), "inst:" + inst)
+            for layer, *box in boxes:
+                shapes.add(layer, owner, placed(box, (int(x), int(y)), orientation, cell["size"]))
+        for layer, *box in cell["obstructions"]:
+            shapes.add(layer, "inst:" + inst, placed(box, (int(x), int(y)), orientation, cell["size"]))
+
+
+def read_block_pins(text, shapes):
+    if "\nPINS" not in text:
+        return
+    section = text[text.index("\nPINS"):text.index("\nEND PINS")]
+    for statement in section.split(";"):
+        net = re.search(r"\+ NET (\S+)", statement)
+        if not net:
+            continue
+        for port in re.split(r"\+ PORT", statement):
+            where = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", port)
+            if not where:
+                continue
+            if where.group(3) != "N":
+                raise SystemExit(f"route_markers: orientation {where.group(3)} of a block pin is not read")
+            x, y = int(where.group(1)), int(where.group(2))
+            for layer, x1, y1, x2, y2 in re.findall(
+                    r"\+ LAYER (\S+)(?: \+ MASK \d+)? \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port):
+                shapes.add(layer, plain(net.group(1)), (x + int(x1), y + int(y1), x + int(x2), y + int(y2)))
+
+
+def read_fills(text, shapes):
+    if "\nFILLS" not in text:
+        return
+    section = text[text.index("\nFILLS"):text.index("\nEND FILLS")]
+    for statement in section.split(";"):
+        layer = re.search(r"- LAYER (\S+)", statement)
+        if not layer:
+            continue
+        for x1, y1, x2, y2 in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement):
+            shapes.add(layer.group(1), "fill", (int(x1), int(y1), int(x2), int(y2)))
+
+
 class Shapes:
     """Metal of every net near a marker, by layer."""
 
@@ -111,16 +247,18 @@ class Shapes:
             for row in range((y1 - reach) // BIN, (y2 + reach) // BIN + 1):
                 yield column, row
 
-    def add(self, layer, net, box):
-        if layer not in WIDTH:
-            return
+    def near(self, box):
         x1, y1, x2, y2 = box
         for key in self.keys(box, 0):
             for index in self.bins.get(key, ()):
                 left, bottom, right, top = self.markers[index]["box"]
                 if x1 <= right + REACH and x2 >= left - REACH and y1 <= top + REACH and y2 >= bottom - REACH:
-                    self.by_layer[layer].append((net, box))
-                    return
+                    return True
+        return False
+
+    def add(self, layer, net, box):
+        if layer in WIDTH and self.near(box):
+            self.by_layer[layer].append((net, box))
 
 
 def read_routing(text, vias, shapes):
@@ -270,11 +408,12 @@ def measure(marker, shapes):
     for region in metal.values():
         region.merge()
 
-    # A macro is named with the net of its own pin, so only that net's metal
-    # is measured
+    # A marker that names a cell or macro besides a net is first held to the
+    # net's own metal, pins included, as the checker names the instance of a
+    # pin that the net's wire runs into
     nets = [name for kind, name in marker["named"] if kind in ("net", "clock", "ndr", "supply")]
-    others = [kind for kind, name in marker["named"] if kind not in ("net", "clock", "ndr", "supply")]
-    if not nets or layer not in SPACING or any(kind != "macro" for kind in others):
+    instances = [name for kind, name in marker["named"] if kind in ("cell", "macro")]
+    if not nets or layer not in SPACING or len(instances) + len(nets) < len(marker["named"]):
         return "not measured", ""
     probe = db.Region(db.Box(x1 - 1, y1 - 1, x2 + 1, y2 + 1))
     near = db.Region(db.Box(x1 - 60, y1 - 60, x2 + 60, y2 + 60))
@@ -286,13 +425,23 @@ def measure(marker, shapes):
         narrow = own.width_check(WIDTH[layer]).count()
         if own.count() == 1 and covered and not narrow:
             return "inside the net's own metal", f"{own.bbox()}"
-        if own.count() > 1 and not others:
+        if instances:
+            others = db.Region()
+            for name in instances:
+                others += metal["inst:" + name]
+            others = others.interacting(near)
+            if others.count():
+                below, detail = compare(metal[nets[0]].interacting(near), others, layer)
+                return ("below the rule" if below else "at or above the rule"), detail
+            return "own metal broken", f"{own.count()} pieces, covered {covered}, {narrow} narrow edges"
+        if own.count() > 1:
             pieces = list(own.each())
             below, detail = compare(db.Region(pieces[0]), db.Region(pieces[1:]), layer)
-            return ("own pieces below the rule" if below else "own pieces at or above the rule"), detail
+            boxes = " ".join(str(piece.bbox()) for piece in pieces)
+            return ("own pieces below the rule" if below else "own pieces at or above the rule"), f"{detail}, pieces {boxes}"
         return "own metal broken", f"{own.count()} pieces, covered {covered}, {narrow} narrow edges"
 
-    if len(nets) == 2 and not others:
+    if len(nets) == 2 and not instances:
         below, detail = compare(metal[nets[0]].interacting(near), metal[nets[1]].interacting(near), layer)
         return ("below the rule" if below else "at or above the rule"), detail
     return "not measured", ""
@@ -304,6 +453,10 @@ def main():
     parser.add_argument("def_file", help="DEF of the same database")
     parser.add_argument("lef", help="technology LEF")
     parser.add_argument("output", help="table to write; the markers go beside it as .tsv")
+    parser.add_argument("--cells", nargs="+", default=[], metavar="LEF",
+                        help="cell and macro LEFs, whose pins join their nets and whose obstructions join the cell")
+    parser.add_argument("--check", action="store_true",
+                        help="fail on a marker that is a fault in the drawn metal or is not settled")
     arguments = parser.parse_args()
 
     markers = read_markers(arguments.markers)
@@ -312,13 +465,21 @@ def main():
     vias.update(read_def_vias(text))
     shapes = Shapes(markers)
     read_routing(text, vias, shapes)
+    if arguments.cells:
+        read_cells(text, read_cell_geometry(arguments.cells), shapes)
+    read_block_pins(text, shapes)
+    read_fills(text, shapes)
 
     count = collections.Counter()
+    faults = []
     with open(arguments.output.rsplit(".", 1)[0] + ".tsv", "w") as stream:
         stream.write("type\tlayer\tx1\ty1\tx2\ty2\tclass\tobjects\tdrawn\tdetail\n")
         for marker in markers:
             drawn, detail = measure(marker, shapes)
             count[(marker["type"], marker["layer"], marker["class"], drawn)] += 1
+            if drawn not in SETTLED:
+                faults.append(f"{marker['type']} {marker['layer']} ({marker['x1']}, {marker['y1']}) - "
+                              f"({marker['x2']}, {marker['y2']}) {marker['objects']}: {drawn}, {detail}")
             stream.write("\t".join([marker[key] for key in ("type", "layer", "x1", "y1", "x2", "y2", "class", "objects")]
                                    + [drawn, detail]) + "\n")
 
@@ -335,6 +496,13 @@ def main():
             stream.write(f"{drawn:<76} {totals[drawn]:>7}\n")
     print(f"route_markers: {len(markers)} markers, " +
           ", ".join(f"{value} {drawn}" for drawn, value in sorted(totals.items())))
+    if arguments.check:
+        for fault in faults:
+            print(f"FAIL route_markers: {fault}")
+        if faults:
+            print(f"FAIL route_markers: {len(faults)} of {len(markers)} markers are faults in the drawn metal or not settled")
+            return 1
+        print(f"PASS route_markers: the drawn metal meets the rules at all {len(markers)} markers")
     return 0
 
 
