@@ -12,7 +12,9 @@ come from a review of the built specification and interface, which worked
 cases through them from the requirements alone. Rows P1 to P4 come from a
 review of the power change of release 1.1 (bank clock gates, registered
 outputs and a lighter clock tree) against the requirements, the plan and the
-built RTL, flow and constraints. Every fix is now part of the specification.
+built RTL, flow and constraints. Rows S1 to S4 come from a review of the
+1.25 GHz speed grade of release 1.2 against the requirements, the limits and
+release 1.1 as built. Every fix is now part of the specification.
 
 The last column names the run that covers each case. The bench runs are
 ``+test=NAME`` runs of the top-level testbench, the models run under
@@ -383,3 +385,50 @@ and the sign-off run. Their results are kept with the runs.
      - The STORE-alone checks of ``+test=geometry`` and ``+test=ordering``
        (no pause between beats; with three places the testbench reported a
        one-cycle pause), the store port's bounds in every run
+   * - S1
+     - The floorplan stage recomputed the die from the synthesized area on
+       every build, in 2.16 um steps of height nearest 46%. Closing at 800 ps
+       adds cells, and about 190 um2 more (3% of the synthesized area) picks
+       the next height, 224.208 x 186.840 um (41,891 um2), over the
+       41,165 um2 limit, and moves every edge pin and the keep-out. Held
+       fixed, the 46 +- 0.5% check fails at 174 um2 more.
+     - high
+     - The die, core and pin boxes are release 1.1's (run r16) as fixed
+       figures, the pins read from ``flow/release_1_1_pins.tsv``. The
+       floorplan check holds every build to them instead of to 46% of the
+       synthesized area.
+     - ``make check-floorplan`` in CI and ``make final-floorplan``
+       (``outline_die``, ``outline_core``, ``pin_positions``), seen to fail
+       on a moved pin (``make check-floorplan-bad``); the pin table and the
+       LEF footprint of run r18 against run r16's
+   * - S2
+     - The plan let a stage that misses take a register and raise the write
+       window to 14. The requirements fix the grant at one cycle and grant to
+       write at 13, and A1 was expected at about -20 to -30 ps at 800 ps with
+       the banks up to 106 ps early at SS.
+     - high
+     - No cycle is added on A1 or between grant and write. A1 is closed by
+       repair with SLVT by slack and by trimming each bank's lead toward
+       54 ps at FF with its tap buffer's strength. No RTL changed.
+     - Setup by stage at global route (run r17: A1 +83.1 ps at 800 ps) and
+       sign-off setup of ``blt_1250`` at SS (run r18); the write queue's
+       13-cycle assertion in every testbench run; ``make clock-final``
+   * - S3
+     - The power estimate of the grade counted 2 mW of leakage where 1.1 mW
+       exists (1.03 mW of it the SRAMs'), so the margin to 64 mW was misread.
+     - low
+     - The estimate is 54.1 - 24.0 - 1.1 = 29.0 mW scaled to 32.3 mW, about
+       57.5 mW, or about 60 mW if the 3 mW a bank scales with the clock. The
+       64 mW goal stands for both grades.
+     - Sign-off power of ``blt_1250`` on the workload at 0.8 ns, with the
+       breakdown against release 1.1's (run r18)
+   * - S4
+     - A lower clock insertion for a few ps would move the block's outputs
+       20 ps earlier against the GPU core's tree, which is balanced to
+       358.7 ps at SS and 225.0 ps at FF, so the neighbours would lose 20 ps
+       of hold.
+     - low
+     - The register insertion stays within 10 ps of release 1.1's at SS and
+       FF, and the bank trim keeps the taps that set the root delay.
+     - ``make clock-final`` on run r18 against run r16's figures, seen to
+       fail on a reference 20 ps lower (``make clock-final-bad``)

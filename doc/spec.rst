@@ -11,8 +11,9 @@ pixels. The command processor drives the block over a 64-bit command stream,
 the core's memory interface serves its tile load and store ports, and the pixel
 backend fills attachments between blits.
 
-The block is one flat hard macro in ASAP7, clocked at 1.125 GHz at the slow
-corner, with about 50,000 cells and the eight SRAMs. We keep it flat because
+The block is one flat hard macro in ASAP7, clocked at 1.25 GHz at the slow
+corner, with about 50,000 cells and the eight SRAMs. The same layout is also
+signed off at 1.125 GHz, the slower speed grade. We keep it flat because
 the gather network spans the whole block and any partition boundary would cut
 it. The ports, commands, tokens and ordering rules are specified in "Interface
 of the tile blit engine". This document covers what is behind them.
@@ -533,8 +534,11 @@ The measured figure comes from the bench run ``+test=workload`` as
 Clocking
 --------
 
-``clk`` is the only functional clock, 888.8 ps at SS (0.63 V, 100 C). Scan
-shift runs the same clock at 5.0 ns. Setup uncertainty is 25 ps and hold
+``clk`` is the only functional clock, 800 ps at SS (0.63 V, 100 C) in the
+1.25 GHz grade and 888.8 ps in the 1.125 GHz grade. The SDC takes the period
+from the variable ``BLT_PERIOD_PS``, which each sign-off configuration sets in
+its functional mode, and the flow closes at 800 ps. Scan shift runs the same
+clock at 5.0 ns. Setup uncertainty is 25 ps and hold
 uncertainty 8 ps in both modes. Sign-off applies 5% early and late derates to
 cells and nets, and 10% to the SRAMs because their Liberty view is typical
 only. Setup is met at SS, hold at every corner.
@@ -778,55 +782,69 @@ on M9. The M5 straps also pick up the macros' M4 power bars.
 Timing budgets
 --------------
 
-A stage between two flops at SS has ``888.8 - 25 - 25 = 838.8`` ps after
-uncertainty and a setup of about 25 ps. With the 5% derate and a
-clock-to-output of about 65 ps that leaves about 735 ps of logic and wire. The
-SRAM's 218 ps read is 240 ps with its 10% derate, and its input setup is
-50 ps. The early SRAM clock (up to 100 ps at SS) adds to G1 and takes from
-A1 and the write path. Estimates below come from the planning numbers, not
-from a run.
+The block is closed at 800 ps, the 1.25 GHz grade, and the same layout is
+signed off at 888.8 ps as the 1.125 GHz grade. A stage between two flops at
+SS has ``800 - 25 - 25 = 750`` ps after uncertainty and a setup of about
+25 ps. With the 5% derate and a clock-to-output of about 65 ps that leaves
+about 650 ps of logic and wire (735 ps at 888.8 ps). The SRAM's 218 ps read
+is 240 ps with its 10% derate, and its input setup is 50 ps. The early SRAM
+clock (up to 100 ps at SS) adds to G1 and takes from A1 and the write path,
+which is why each bank's lead is trimmed toward 54 ps at FF rather than
+left where the coarse tap choice puts it. The slack column is the worst
+setup slack of the stage at global route after repair in run r17, which
+sorts every endpoint by stage.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 22 16 36
+   :widths: 26 16 16 42
 
    * - Path
-     - Budget
-     - Estimate
-     - Note
-   * - A1, request register to macro pin
-     - about 610 ps
-     - about 620 ps routed from clock pin to macro pin, 58.9 ps of slack
-       (run r12, SS, extracted)
-     - 888.8 less 25 uncertainty, 100 early clock and 50 setup, derated,
-       less 65
-   * - G1, macro output to window register
+     - Budget at 800 ps
+     - Budget at 888.8 ps
+     - Slack at 800 ps, and note
+   * - A0a to A0c, sequencer, group pipe and arbiter
      - about 650 ps
-     - about 330 ps
-     - 863.8 plus 85 early clock minus 240 read and 25 setup, derated
-   * - G2, tap select and unpack
      - about 735 ps
-     - about 400 ps
-     - Within one side
-   * - F1a, F1b, F2a, F2b, each lerp stage
-     - about 735 ps
-     - about 400 ps
-     - 800 ps per lerp, split in two
-   * - Write data, queue to eight banks
+     - -7.8 ps (run r17)
+   * - A1, request register to macro pin
+     - about 530 ps
      - about 610 ps
-     - about 200 ps
-     - Same capture as A1
+     - +83.1 ps (run r17). 800 less 25 uncertainty, 100 early clock and 50
+       setup, derated, less 65
+   * - G1, macro output to window register
+     - about 565 ps
+     - about 650 ps
+     - +141.9 ps (run r17). The cycle plus 85 early clock minus 240 read and
+       25 setup, derated
+   * - G2, tap select and unpack
+     - about 650 ps
+     - about 735 ps
+     - +2.6 ps (run r17), within one side
+   * - F1a, F1b, F2a, F2b, each lerp stage
+     - about 650 ps
+     - about 735 ps
+     - F1 +11.4 ps and F2 +11.9 ps (run r17). 800 ps per lerp, split in two
+   * - F3, narrow and pack
+     - about 650 ps
+     - about 735 ps
+     - +121.0 ps (run r17)
+   * - Write data, queue to eight banks
+     - about 530 ps
+     - about 610 ps
+     - +3.7 ps (run r17), same capture as A1
    * - F1W to F2a, wire around the keep-out
+     - about 250 ps
      - about 335 ps
-     - met in run r12, whose worst path has 141.2 ps of slack at SS with
-       extracted parasitics
-     - What F2a's logic leaves. No register may be added here at two
-       lanes (see Pipeline)
+     - What F2a's logic leaves. No register may be added here at two lanes
+       (see Pipeline)
 
-The port budgets are input and output delays against the mean clock arrival.
-What is left inside the block is the period less the budget and uncertainty,
-less a setup of about 25 ps for inputs and a clock-to-output of about 65 ps for
-outputs.
+No stage gained a register for the faster grade, and the cycle counts of the
+Pipeline section hold for both grades.
+
+The port budgets are input and output delays against the mean clock arrival,
+the same absolute delays in both grades. What is left inside the block is the
+period less the budget and uncertainty, less a setup of about 25 ps for
+inputs and a clock-to-output of about 65 ps for outputs.
 
 .. list-table::
    :header-rows: 1
@@ -834,28 +852,28 @@ outputs.
    * - Interface
      - Edge
      - Budget
-     - Left for inputs
-     - Left for outputs
+     - Left for inputs at 800 ps (888.8 ps)
+     - Left for outputs at 800 ps (888.8 ps)
    * - Pixel backend (``pb_``)
      - west
      - 310 ps
-     - 529 ps
-     - 489 ps
+     - 440 ps (529 ps)
+     - 400 ps (489 ps)
    * - Command and tokens (``cmd_``, ``cpl_``)
      - west
      - 400 ps
-     - 439 ps
-     - 399 ps
+     - 350 ps (439 ps)
+     - 310 ps (399 ps)
    * - Load and store (``ld_``, ``st_``)
      - east
      - 445 ps
-     - 394 ps
-     - 354 ps
+     - 305 ps (394 ps)
+     - 265 ps (354 ps)
    * - Reset and scan in functional mode
      - north
      - 400 ps
-     - 439 ps
-     - 399 ps
+     - 350 ps (439 ps)
+     - 310 ps (399 ps)
 
 Every data input goes straight into a flop and every output leaves a flop, so
 the longest data path at a port is the wire across one macro column and its

@@ -2,7 +2,8 @@ Runs
 ====
 
 One row for each flow run that decided something. The bench's mutant and
-coverage runs are recorded in :doc:`b01_mutants` and :doc:`b02_mutants`, and the hand-off views
+coverage runs are recorded in :doc:`b01_mutants`, :doc:`b02_mutants` and
+:doc:`b03_mutant_survivors`, and the hand-off views
 rebuilt from run r10 in :doc:`h01_handoff_r10`. Timing is setup at the slow
 corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the SRAM and 25 ps of
 uncertainty. Clocks are ideal up to placement. Area is the standard-cell area
@@ -253,3 +254,25 @@ from synthesis, without the eight SRAMs (11,007 um2 by their Liberty).
      - +4.45 ps at FF (sign-off)
      - 0
      - 0 router markers, 0 judged DRC markers
+   * - :doc:`e05_corner_marker`
+     - databases of r16 (``5_2_route.odb``, ``6_final.odb``)
+     - 2
+     - the router's checker with cell pins and obstructions read, no new route
+     - 52,199
+     - 6,595
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - 662 and 658 checker markers, none a fault in the drawn metal
+   * - :doc:`r17_grade_trial`
+     - working tree of 5d6ee3c before the bank trim, at 800 ps
+     - 2
+     - global route
+     - 52,207
+     - 6,595
+     - -7.8 at 800 ps (guides, after repair)
+     - 0.07
+     - +5.0 ps at FF (guides)
+     - 0
+     - not routed
