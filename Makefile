@@ -366,7 +366,7 @@ SIGNOFF_OUT ?= build/signoff/blt
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, the figures that later
 # runs are held to
 SIGNOFF_FLAGS ?=
-FINAL_CHECKS = scan-flush scan-flush-bad reset-x reset-x-bad final-floorplan final-vt clock-final clock-final-bad shift-timing shift-timing-bad handoff-check handoff-check-bad handoff-check-hole-bad handoff-check-empty-bad \
+FINAL_CHECKS = scan-flush scan-flush-bad reset-x reset-x-bad final-floorplan final-vt clock-final clock-final-bad shift-timing shift-timing-bad handoff-check handoff-check-bad handoff-check-hole-bad handoff-check-empty-bad lef-footprint lef-footprint-bad \
   output-drivers output-drivers-bad dangling-final dangling-bad gate-check-bad bank-clock-activity bank-clock-activity-bad
 
 # The banks' clock pins in sign-off's power run. The activity comes from the
@@ -602,6 +602,22 @@ handoff: $(HANDOFF_VIEWS)
 # in OpenSTA at SS and FF
 handoff-check: handoff
 	HANDOFF_DIR=$(HANDOFF_DIR) $(OPENROAD) scripts/check_handoff.tcl -log $(FLOW_DIR)/handoff_check.log
+
+# The abstract's outline and signal pins against release 1.1's table, so that
+# either speed grade drops into the same place; the bad case moves one pin
+.PHONY: lef-footprint lef-footprint-bad
+lef-footprint: handoff
+	python3 scripts/lef_footprint.py $(HANDOFF_DIR)/blt.lef flow/release_1_1_pins.tsv
+
+lef-footprint-bad: handoff
+	@sed 's/RECT  0 179.456 0.384 179.488 ;/RECT  0 179.520 0.384 179.552 ;/' $(HANDOFF_DIR)/blt.lef > $(FLOW_DIR)/lef_footprint_bad.lef
+	@if cmp -s $(HANDOFF_DIR)/blt.lef $(FLOW_DIR)/lef_footprint_bad.lef; then \
+	  echo "lef-footprint-bad: cmd_valid's pin box was not found in the abstract"; exit 1; fi
+	@if python3 scripts/lef_footprint.py $(FLOW_DIR)/lef_footprint_bad.lef flow/release_1_1_pins.tsv \
+	    > $(FLOW_DIR)/lef_footprint_bad.log; then \
+	  echo "lef_footprint accepted an abstract with cmd_valid moved"; exit 1; fi
+	@grep "^FAIL lef_footprint pins: .*cmd_valid" $(FLOW_DIR)/lef_footprint_bad.log
+	@echo "lef_footprint rejected the moved pin, as it must"
 
 # The bad-input targets run the check on hard links to the views, with one
 # view replaced, and pass only when the check rejects it. The replaced view
