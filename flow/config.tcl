@@ -224,6 +224,28 @@ set sram_clock_minimum 45.0
 set sram_clock_floor 50.0
 set sram_trim_buffers {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L}
 
+# Clock buffers are kept out of timing repair. At 800 ps, repair after the
+# tree swapped the root delay chain, the port buffer and five tree buffers to
+# SLVT (run r18), which took 32 ps of insertion at SS from the figure that
+# the GPU core's tree is balanced to. Gates stay free, since repair must
+# buffer the nets into their enables.
+proc hold_clock_cells {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        $inst setDoNotTouch 1
+        incr count
+        break
+      }
+    }
+  }
+  puts "Clock buffers held out of repair: $count"
+}
+
 # Timing repair after the tree, in ps. Setup repair works on the worst
 # endpoint and stops, since most failing endpoints share their logic.
 set hold_margin 5.0

@@ -30,6 +30,7 @@ report_to $reports/cts_before_repair.rpt {
 }
 
 # Setup at SS and hold at every corner
+hold_clock_cells
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose

@@ -107,6 +107,7 @@ foreach sink $far_sinks {
   incr index
 }
 
+hold_clock_cells
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin

@@ -58,6 +58,7 @@ report_stage_slack $reports/global_route_stages_before_repair.rpt 30
 
 # Repair on the guides' parasitics. Each repair moves cells, so the nets that
 # legalization touched are routed again.
+hold_clock_cells
 set_dont_use $repair_dont_use_cells
 set_max_fanout $max_fanout [current_design]
 repair_design
