@@ -276,3 +276,14 @@ from synthesis, without the eight SRAMs (11,007 um2 by their Liberty).
      - +5.0 ps at FF (guides)
      - 0
      - not routed
+   * - :doc:`r18_grade_build`
+     - ca7656e
+     - 2
+     - sign-off, SIGNOFF PASS for ``blt`` and ``blt_1250``; ``make clock-final`` failed (insertion 31.8 ps low at SS)
+     - 52,199
+     - 6,595
+     - +8.0 at 800 ps, +96.8 at 888.8 ps (sign-off, SS)
+     - 0.0
+     - +5.01 ps at FF (sign-off)
+     - 0
+     - 0 router markers, 0 judged DRC markers
