@@ -246,6 +246,16 @@ proc hold_clock_cells {} {
   puts "Clock buffers held out of repair: $count"
 }
 
+# The flag must go again after repair, because global_connect skips a cell
+# marked do-not-touch and leaves its supply pins open (run r19)
+proc release_clock_cells {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+    }
+  }
+}
+
 # Timing repair after the tree, in ps. Setup repair works on the worst
 # endpoint and stops, since most failing endpoints share their logic.
 set hold_margin 5.0

@@ -34,6 +34,7 @@ hold_clock_cells
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
+release_clock_cells
 
 detailed_placement
 check_placement -verbose

@@ -111,6 +111,7 @@ hold_clock_cells
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
+release_clock_cells
 
 # Cells that repair does not touch are locked while the legalizer runs, so
 # that only new and resized cells move

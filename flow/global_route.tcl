@@ -69,6 +69,7 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
+release_clock_cells
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

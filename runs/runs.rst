@@ -287,3 +287,14 @@ from synthesis, without the eight SRAMs (11,007 um2 by their Liberty).
      - +5.01 ps at FF (sign-off)
      - 0
      - 0 router markers, 0 judged DRC markers
+   * - :doc:`r19_grade_rebuild`
+     - 131c7e4
+     - 2
+     - fill stage, stopped (FLW-0050, 44 supply pins of do-not-touch clock buffers unconnected)
+     - 52,199
+     - 6,595
+     - +4.3 at 800 ps (flow, extracted, after the ECO's repair)
+     - 0.0
+     - +5.0 ps at FF (flow, after the ECO's repair)
+     - 0
+     - not judged
