@@ -420,8 +420,10 @@ and the sign-off run. Their results are kept with the runs.
      - The estimate is 54.1 - 24.0 - 1.1 = 29.0 mW scaled to 32.3 mW, about
        57.5 mW, or about 60 mW if the 3 mW a bank scales with the clock. The
        64 mW goal stands for both grades.
-     - Sign-off power of ``blt_1250`` on the workload at 0.8 ns, with the
-       breakdown against release 1.1's (run r18)
+     - Sign-off power of ``blt_1250`` on the workload at 0.8 ns: 57.3 mW in
+       run r18 (banks 30.2, clock network 7.4, combinational 13.0, flops
+       6.7, leakage 1.1), against 54.1 mW at 1.125 GHz (banks 29.7, clock
+       network 6.7, combinational 11.7, flops 6.1, leakage 1.1)
    * - S4
      - A lower clock insertion for a few ps would move the block's outputs
        20 ps earlier against the GPU core's tree, which is balanced to
@@ -430,5 +432,8 @@ and the sign-off run. Their results are kept with the runs.
      - low
      - The register insertion stays within 10 ps of release 1.1's at SS and
        FF, and the bank trim keeps the taps that set the root delay.
-     - ``make clock-final`` on run r18 against run r16's figures, seen to
-       fail on a reference 20 ps lower (``make clock-final-bad``)
+     - ``make clock-final`` against run r16's figures, seen to fail on a
+       reference 20 ps lower (``make clock-final-bad``). It failed on run r18
+       (326.9 ps at SS, 211.4 ps at FF), where repair had swapped clock
+       buffers to SLVT; the flow now holds them out of repair, and that
+       build (run r19) stopped before sign-off, so the case is still open

@@ -6,7 +6,7 @@ buffer. It holds eight 32 x 32 tile slots in eight single-port SRAM banks
 takes pixel backend writes, and magnifies (1x to 4x), flips and converts one
 color attachment into another with bilinear filtering in two lanes, two
 destination pixels a clock. It is built as one flat ASAP7 hard macro at
-1.125 GHz.
+1.125 GHz, and is being closed at 1.25 GHz as a second speed grade.
 
 Release 1.1 is commit 37bcfd9 and run r16, and it is **signed off**:
 `make signoff SIGNOFF_FLAGS=--record` in a clean clone of that commit gave
@@ -18,6 +18,19 @@ SIGNOFF PASS as well (29 checks, the recorded figures among them). Release
 1.1 gates each bank's clock in the cycles without an access, drives every
 output straight from a flop, and builds a clock tree of 1,331 cells in place
 of 3,713. Release 1.0 was commit e46b9b4 and run r13, signed off at 79.9 mW.
+
+Release 1.2, the 1.25 GHz grade (800 ps at SS, the same layout judged at
+888.8 ps as a drop-in for release 1.1), is **not declared**. Run r18, a clean
+build of commit ca7656e closed at 800 ps, gave SIGNOFF PASS for both
+`signoff/blt_1250.toml` (+8.0 ps of setup, 57.3 mW at 1.25 GHz) and
+`signoff/blt.toml` (+96.8 ps, 54.1 mW), also with `--release`, but failed
+the drop-in bound on the register insertion (326.9 ps at SS against release
+1.1's 358.7 ps), because repair had swapped clock buffers to SLVT. The fix
+(clock buffers held out of repair) was built in run r19 (commit 131c7e4),
+which stopped at the fill stage on supply pins that the do-not-touch flag had
+left unconnected. That is fixed in commit 32d374b and was checked on r19's
+database at the fill stage only. No build of the current main has been
+signed off: the figures below are release 1.1's, from run r16.
 
 ![Routed blt, run r16](runs/images/final_r16.png)
 
@@ -112,12 +125,13 @@ bad-input target that was seen to fail.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module a file, top `blt` |
 | `tb/` | the self-checking top-level testbench and its reference model |
+| `tests/bench/` | a directed testbench beside the main one (mutant 107 of run r16), which counts for coverage and mutants but not at a release |
 | `model/` | the SRAM simulation model and the two Murphi ordering models |
-| `constraints/` | SDC for the functional and scan shift modes |
-| `flow/` | Yosys and OpenROAD scripts, one a stage, and their settings |
-| `scripts/` | the project's own checks (floorplan and scan, SLVT share, clock report, clock slew, scan flush, four-state reset, shift timing, hand-off views, output drivers, cells with no load, bank clock activity), the router marker report and the generators of the integration tables |
+| `constraints/` | SDC for the functional and scan shift modes; the functional period is the variable `BLT_PERIOD_PS` |
+| `flow/` | Yosys and OpenROAD scripts, one a stage, their settings, and release 1.1's outline and pin boxes (`release_1_1_pins.tsv`) |
+| `scripts/` | the project's own checks (floorplan, outline and pins, scan, SLVT share, clock report, clock slew, scan flush, four-state reset, shift timing, hand-off views, abstract footprint, output drivers, cells with no load, bank clock activity, router markers), setup by pipeline stage, and the generators of the integration tables |
 | `tests/cases/` | bad inputs of the project's checks |
-| `signoff/` | the sign-off configuration and the specification's limits |
+| `signoff/` | the two sign-off configurations, their shared part and the specification's limits |
 | `doc/` | specification, interface, design review, ordering models, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 
@@ -131,26 +145,31 @@ Icarus Verilog and KLayout, all on the build machine, and the ASAP7 kit in
 
 ## Running
 
+The flow closes at the period `BLT_PERIOD_PS` (800 ps by default, set in the
+Makefile). A build made at another period must start again from synthesis.
+
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the landing checks: lock, bench, coverage and mutants, the flow through placement, the early sign-off on the placed database, the floorplan, scan, SLVT, cells-with-no-load and registered-output checks, and the bank gate assertion's late-enable case, each check with its bad input |
-| `make place` | synthesis to the placed database in `build/blt/` (about 4 minutes on 8 threads, run r16) |
+| `bash .ci/run` | the landing checks: lock, bench, coverage and mutants, the flow through placement, the early sign-off of both grades on the placed database, the floorplan, outline and pin, scan, SLVT, cells-with-no-load and registered-output checks, the bank gate assertion's late-enable case and the router marker measurement's bad input, each check with its bad input |
+| `make place` | synthesis to the placed database in `build/blt/` (about 5 minutes on 8 threads) |
 | `make bench` | the fifteen testbench runs on the RTL through `signoff` |
 | `make mutants` | the mutant runs |
 | `make model` | the Murphi ordering models (outside CI) |
-| `make final` | the back end to GDS with the ECO stage, SPEF at SS and FF, the clock report and a layout picture (about 1 hour 15 minutes on 8 threads in run r16: 27 minutes of detailed route and 24 of ECO repair, route and check passes); `ECO=0` leaves the ECO stage out |
+| `make final` | the back end to GDS with the ECO stage, SPEF at SS and FF, the clock report and a layout picture (about 1 hour 15 minutes on 8 threads in run r18); `ECO=0` leaves the ECO stage out |
 | `make eco` | the ECO stage alone, with its result extracted and timed at SS and FF |
-| `make handoff` | the hand-off views in `build/blt/handoff` (GDS, LEF, SS and FF Liberty, netlist with and without fill and taps, SS and FF SPEF, SDC) |
+| `make handoff` | the hand-off views in `build/blt/handoff` (GDS, LEF, SS and FF Liberty, netlist with and without fill and taps, SS and FF SPEF, SDC at 800 ps) |
 | `make handoff-check` | reads every view back, including OpenSTA timing at SS and FF; `handoff-check-bad`, `-hole-bad` and `-empty-bad` must see it fail |
+| `make lef-footprint` | the abstract's size and signal pin boxes against release 1.1's, with a `-bad` target |
 | `make pin-table RUN=NAME`, `make keepout-table RUN=NAME` | the pin, bank and monitor hole tables in `doc/generated` from the final database of run NAME |
+| `make pin-reference RUN=NAME` | writes `flow/release_1_1_pins.tsv` from a final database (it was written from run r16) |
 | `make scan-flush`, `make reset-x` | scan flush and four-state reset on the final netlist, each with a `-bad` target |
 | `make shift-timing` | every scan input and scan output timed in sign-off's shift mode at SS and FF, with a `-bad` target |
-| `make clock-final` | skew, insertion delay, bank clock offsets at SS and FF and the clock tree's cells on the final database; fails on a bank under 45 ps at FF |
-| `make output-drivers`, `make dangling-place`, `make dangling-final` | outputs not driven straight by a flop, and cells whose output drives nothing, each with a `-bad` target |
+| `make clock-final` | skew, insertion delay, bank clock offsets at SS and FF and the clock tree's cells on the final database; fails on a bank under 45 ps at FF or an insertion more than 10 ps from release 1.1's, with a `-bad` target |
+| `make output-drivers`, `make dangling-place`, `make dangling-final` | outputs not driven straight by a flop, and cells that reach nothing through any chain of cells, each with a `-bad` target |
 | `make gate-check-bad` | the bench on a copy whose bank clock enables come a cycle late, which the bank gate assertion must stop |
 | `make bank-clock-activity` | each bank clock pin's toggle rate and the macros' clock power in sign-off's power run, with a `-bad` target |
-| `make route-markers` | the router checker's markers on the routed database, sorted and held to the drawn metal (run record e03); a report, not a pass or fail check |
-| `make signoff` | the whole design from its sources, the sign-off command and the project's checks, including `make clock-final`, the shift timing and the hand-off checks (about 1 hour 50 minutes in run r16, outside CI); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make route-markers`, `make route-markers-final` | the router checker's markers on the routed or the final database, held to the drawn metal with the cells' pins and obstructions (run records e03 and e05); fails on a marker that the metal breaks or that is not settled; `route-markers-bad` must see it fail |
+| `make signoff` | the whole design from its sources, sign-off of both grades with `SIGNOFF_FLAGS`, the project's checks, then `--release` for both grades (about 2 hours 20 minutes in run r18, outside CI); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
 The test command is `bash .ci/run`.
 
@@ -159,31 +178,39 @@ The test command is `bash .ci/run`.
 Closed: the review's cases D1 to D3 and P1 to P4 with their tests, the
 outline at 1.2:1 on the die, the tie cells, the clock-pin slew, the bank
 clock offset (R11), the power goal of release 1.1 (54.1 mW against 64), the
-registered outputs, the cells with no load, the lighter clock tree, the ECO
-route's corner spacing against held wires (run record e04), SIGNOFF PASS
-from a clean clone of one commit (run r16), the hand-off views with the
-abstract open over the monitor hole, and the pin, bank and keep-out tables
-generated from run r16.
+registered outputs, the ECO route's corner spacing against held wires (run
+record e04), SIGNOFF PASS from a clean clone of one commit (run r16), the
+hand-off views, and the pin, bank and keep-out tables generated from run r16.
+For release 1.2: the period as a mode variable and the second configuration
+`blt_1250`, the outline and pin boxes fixed at release 1.1's with the
+floorplan check, the abstract check and their bad inputs (S1), setup by
+pipeline stage at global route (run r17), the bank trim, the insertion bound
+in `make clock-final` with its bad input (S4), the corner marker on
+`net3592` settled as the net's own metal (run record e05, with
+`make route-markers` now a pass or fail check), the cell-with-no-load check
+following chains, and the three surviving mutants analysed (run record b03;
+a directed bench catches mutant 107).
 
 Open:
 
-- The ECO passes now end in two on both databases tried, but nothing proves
-  that they always end. A marker that the router cannot clear still goes to
-  the next pass, the last check still stops the flow, and the obstruction
-  copies cover held metal within one gcell of the routed nets' guides only.
-- The router's checker reports about 660 markers on the routed database that
-  sign-off does not. Held against the drawn metal, all but one are inside
-  one net's own metal or at or above the rule (run record e03, on runs r13
-  and r15). The remaining one, a corner-spacing marker on M2 on `net3592`,
-  is not settled by that measurement; sign-off's DRC of run r16 passed.
-  `make route-markers` reports and does not fail.
-- Hold at FF has 4.45 ps to spare at sign-off, inside the block (tracker
-  resolve stage into its attachment format registers).
-- Three mutants survive in run r16 (listed in its record). The testbench is
-  locked, so no test was added for them, and they were not analysed.
-- `cpl_ready` reaches the token FIFO's 14-bit data select, since the entries
-  shift on a pop; `pb_valid` and `cmd_valid` reach their FIFOs' data through
-  10 and 7 cells. These are within timing at sign-off and were left as they
-  are.
-- The cell-with-no-load check looks one level deep: a chain of unloaded
-  cells shows only its last cell.
+- Release 1.2 is not signed off. The next step is `make signoff
+  SIGNOFF_FLAGS=--record` from a clean clone of main, which rebuilds with the
+  clock buffers held out of repair and judges both grades, the insertion
+  bound and the abstract footprint. In run r18 setup at 800 ps was +8.0 ps,
+  hold at FF +5.0 ps and the port register skew 39.1 ps against the 40 ps
+  that 5% of 800 ps allows, and run r19 read +4.3 ps after the ECO's repair
+  in the flow's own timing. The 1.25 GHz figures, the insertion delay and the
+  S2 and S3 rows of the design review are therefore not yet shown on a
+  signed-off build.
+- Run r18's sign-off counted `lock` as not applicable, because its clone lay
+  outside the project's folder.
+- Mutants 24 and 94 still survive with the main testbench, and no input
+  sequence was found for them (run record b03). The directed bench counts for
+  coverage and mutants but not at a release.
+- The ECO passes end in two on every database tried, but nothing proves that
+  they always end.
+- `cpl_ready` reaches the token FIFO's 14-bit data select, and `pb_valid` and
+  `cmd_valid` reach their FIFOs' data through 10 and 7 cells. These were
+  within timing at sign-off in run r18 at 800 ps and were left as they are.
+- The directed testbench repeats the main testbench's port declarations,
+  since the locked bench cannot be shared.
