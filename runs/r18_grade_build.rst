@@ -90,3 +90,31 @@ final-floorplan``), and the hand-off views read back clean.
 
 Not done in this run: ``make lef-footprint``, which came after commit
 ca7656e, and ``make route-markers`` on its routed database.
+
+Report excerpts
+---------------
+
+From run r18 (commit ca7656e). Worst paths, from sign-off of ``blt_1250`` at
+800 ps::
+
+   setup/func/SS  +8.0 ps   u_blit.u_write_queue.g_slot[1].address[2] -> u_control_u_backend_u_held_gate_u_icg_split4/ENA
+   output_setup/func/SS +22.3 ps  u_control.u_store.st_tile[26] -> st_tile[26]
+   hold/func/FF   +5.0 ps   u_blit.u_write_queue.g_slot[2].data[73] -> u_blit.u_merge.g_pipe[7].data[82]/SI
+
+Global route congestion (``reports/global_route.rpt``)::
+
+   Total          4468112        969071           21.69%             0 /  0 /  0
+
+Utilization 46.05% at floorplan and 49.85% final (sign-off ``utilisation_pct``).
+Keep-out (``make final-floorplan``)::
+
+   PASS keepout_placement: 24 um hard blockage centered at 88.646 101.574 wanted, found centers {88.646 101.574}
+   PASS keepout_cells: 0 cells inside
+
+Vt mix (``make final-vt``)::
+
+   PASS vt_share: SLVT 4348, LVT 50672, RVT 2224 of 57244 cells: SLVT 7.6% (limit 32.0%)
+
+.. figure:: images/final_r18.png
+
+   Final routed database of run r18 (commit ca7656e).

@@ -193,7 +193,10 @@ a directed bench catches mutant 107).
 
 Open:
 
-- Release 1.2 is not signed off. The next step is `make signoff
+- Release 1.2 is not signed off, and `signoff/pending` lists its two
+  misses with their figures (run r18's insertion delay, and no signed-off
+  build of main). Run r18's layout picture and report excerpts are in its
+  run record (`runs/images/final_r18.png`). The next step is `make signoff
   SIGNOFF_FLAGS=--record` from a clean clone of main, which rebuilds with the
   clock buffers held out of repair and judges both grades, the insertion
   bound and the abstract footprint. In run r18 setup at 800 ps was +8.0 ps,
