@@ -298,7 +298,7 @@ clock-final-bad: $(FLOW_DIR)/6_final.slow.spef $(FLOW_DIR)/6_final.fast.spef
 
 # Release 1.1's outline and pin boxes, which the floorplan places and its
 # check holds every build to (make pin-reference RUN=r16 FLOW_DIR=...)
-pin-reference: $(FLOW_DIR)/6_final.odb scripts/pin_reference.tcl
+pin-reference: $(FLOW_DIR)/6_final.odb scripts/pin_reference.tcl scripts/layout_shapes.tcl
 	@test -n "$(RUN)" || { echo "pin-reference: name the run, as in RUN=r16" >&2; exit 1; }
 	CHECK_DB=$< RUN=$(RUN) PIN_REFERENCE=flow/release_1_1_pins.tsv $(OPENROAD) scripts/pin_reference.tcl
 
@@ -415,6 +415,16 @@ final-floorplan: $(FLOW_DIR)/6_final.odb
 
 final-vt: $(FLOW_DIR)/6_final.odb
 	CHECK_DB=$< $(OPENROAD) scripts/vt_share.tcl
+
+# Setup by pipeline stage on the final database at SS, extracted, at both
+# grades' periods (a report: sign-off judges the slack)
+.PHONY: final-stages
+final-stages: $(FLOW_DIR)/6_final.slow.spef
+	@mkdir -p $(FLOW_DIR)/reports
+	for period in 800 888.8; do \
+	  BLT_PERIOD_PS=$$period STAGE_REPORT=$(FLOW_DIR)/reports/final_stages_$$period.rpt \
+	    $(OPENROAD) scripts/final_stages.tcl -log $(FLOW_DIR)/final_stages_$$period.log || exit 1; \
+	done
 
 # Every scan input and scan output timed for setup and hold in sign-off's
 # shift mode at SS and FF, each path starting where the chain list says

@@ -1,5 +1,6 @@
 # Holds a placed blt database to the floorplan and scan targets
 source flow/config.tcl
+source scripts/layout_shapes.tcl
 
 set placed_file [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/3_place.odb"}]
 set floorplan_file $build_dir/2_1_floorplan.odb
@@ -93,17 +94,7 @@ foreach {name box} [list die $die core $core] {
   result outline_$name [expr {$drawn eq [dict get $reference $name]}] \
     "$name [lmap value $drawn {microns $value}] um, release 1.1 [lmap value [dict get $reference $name] {microns $value}] um"
 }
-set drawn_pins {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    continue
-  }
-  foreach pin [$bterm getBPins] {
-    foreach box [$pin getBoxes] {
-      lappend drawn_pins [list [$bterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-}
+set drawn_pins [signal_pin_boxes $block]
 set moved {}
 foreach pin [lsort [dict get $reference pins]] drawn [lsort $drawn_pins] {
   if {$pin ne $drawn} {
@@ -315,16 +306,9 @@ set top_signal [lindex $signal_layers 1]
 set top_level [[$tech findLayer $top_signal] getRoutingLevel]
 set block_top [$block getMaxRoutingLayer]
 set high_pins {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    continue
-  }
-  foreach pin [$bterm getBPins] {
-    foreach box [$pin getBoxes] {
-      if {[[$box getTechLayer] getRoutingLevel] > 7} {
-        lappend high_pins [$bterm getName]
-      }
-    }
+foreach box [signal_pin_boxes $block] {
+  if {[[$tech findLayer [lindex $box 1]] getRoutingLevel] > 7} {
+    lappend high_pins [lindex $box 0]
   }
 }
 result routing_layers [expr {$top_level <= 7 && $block_top <= 7 && ![llength $high_pins]}] \

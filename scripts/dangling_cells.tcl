@@ -108,22 +108,29 @@ foreach inst $checked {
   }
 }
 
-# Loads of each dangling cell that are dangling cells too
-proc dangling_loads {inst} {
+# Dangling cells on the nets of a cell's outputs that they load (OUTPUT),
+# or on the nets of its inputs that they drive (INPUT)
+proc dangling_neighbours {inst direction} {
   global dangling
-  set loads {}
-  foreach pin [signal_pins $inst OUTPUT] {
+  set cells {}
+  foreach pin [signal_pins $inst $direction] {
     set net [$pin getNet]
     if {$net eq "NULL"} continue
-    foreach load [$net getITerms] {
-      if {[$load getIoType] eq "OUTPUT"} continue
-      set other [$load getInst]
+    foreach other_pin [$net getITerms] {
+      # A pin of the same direction is a fellow load or driver, not a neighbour
+      if {[$other_pin getIoType] eq $direction} continue
+      set other [$other_pin getInst]
       if {$other ne $inst && [dict exists $dangling $other]} {
-        lappend loads $other
+        lappend cells $other
       }
     }
   }
-  return [lsort -unique $loads]
+  return [lsort -unique $cells]
+}
+
+# Loads of each dangling cell that are dangling cells too
+proc dangling_loads {inst} {
+  return [dangling_neighbours $inst OUTPUT]
 }
 
 # Open outputs
@@ -192,18 +199,7 @@ dict for {inst flag} $dangling {
     set member [lindex $queue end]
     set queue [lrange $queue 0 end-1]
     lappend members $member
-    set neighbours [dangling_loads $member]
-    foreach pin [signal_pins $member INPUT] {
-      set net [$pin getNet]
-      if {$net eq "NULL"} continue
-      foreach driver [$net getITerms] {
-        if {[$driver getIoType] eq "INPUT"} continue
-        set other [$driver getInst]
-        if {$other ne $member && [dict exists $dangling $other]} {
-          lappend neighbours $other
-        }
-      }
-    }
+    set neighbours [concat [dangling_loads $member] [dangling_neighbours $member INPUT]]
     foreach other $neighbours {
       if {![dict exists $chain_of $other]} {
         dict set chain_of $other [llength $chains]

@@ -1,4 +1,5 @@
-# Metal shapes of a routed block, for the hand-off check and the keep-out report
+# Metal shapes of a routed block, for the hand-off check, the keep-out report
+# and the floorplan's pin checks
 
 # Routing-layer boxes of a via placed at x y, as {layer x0 y0 x1 y1}
 proc via_boxes {via x y} {
@@ -90,4 +91,21 @@ proc layout_shapes {block layers} {
     }
   }
   return $shapes
+}
+
+# Signal pin boxes of a block, as {pin layer x0 y0 x1 y1} in database units
+proc signal_pin_boxes {block} {
+  set boxes {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        lappend boxes [list [$bterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
 }

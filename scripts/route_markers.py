@@ -65,12 +65,18 @@ def read_tech_vias(path):
     return vias
 
 
+def def_section(text, name):
+    """Text of a DEF section from its keyword to its END line, or None when absent."""
+    if f"\n{name}" not in text:
+        return None
+    return text[text.index(f"\n{name}"):text.index(f"\nEND {name}")]
+
+
 def read_def_vias(text):
     vias = {}
-    start = text.find("\nVIAS")
-    if start < 0:
+    section = def_section(text, "VIAS")
+    if section is None:
         return vias
-    section = text[start:text.index("\nEND VIAS")]
     for body in section.split(";")[1:]:
         if "- " not in body:
             continue
@@ -168,10 +174,10 @@ def read_connections(text):
 
 def read_cells(text, cells, shapes):
     """Cell pins go with their nets, and obstructions and open pins with the cell."""
-    if "\nCOMPONENTS" not in text:
+    section = def_section(text, "COMPONENTS")
+    if section is None:
         return
     connections = read_connections(text)
-    section = text[text.index("\nCOMPONENTS"):text.index("\nEND COMPONENTS")]
     for statement in section.split(";")[1:]:
         head = re.match(r"\s*- (\S+) (\S+)", statement)
         if not head:
@@ -198,9 +204,9 @@ def read_cells(text, cells, shapes):
 
 
 def read_block_pins(text, shapes):
-    if "\nPINS" not in text:
+    section = def_section(text, "PINS")
+    if section is None:
         return
-    section = text[text.index("\nPINS"):text.index("\nEND PINS")]
     for statement in section.split(";"):
         net = re.search(r"\+ NET (\S+)", statement)
         if not net:
@@ -218,9 +224,9 @@ def read_block_pins(text, shapes):
 
 
 def read_fills(text, shapes):
-    if "\nFILLS" not in text:
+    section = def_section(text, "FILLS")
+    if section is None:
         return
-    section = text[text.index("\nFILLS"):text.index("\nEND FILLS")]
     for statement in section.split(";"):
         layer = re.search(r"- LAYER (\S+)", statement)
         if not layer:
