@@ -399,8 +399,9 @@ and the sign-off run. Their results are kept with the runs.
        synthesized area.
      - ``make check-floorplan`` in CI and ``make final-floorplan``
        (``outline_die``, ``outline_core``, ``pin_positions``), seen to fail
-       on a moved pin (``make check-floorplan-bad``); the pin table and the
-       LEF footprint of run r18 against run r16's
+       on a moved pin (``make check-floorplan-bad``); ``make lef-footprint``
+       with its bad input; in run r20 the die, core, 612 pin boxes and bank
+       places equal run r16's, and the abstract's footprint passes
    * - S2
      - The plan let a stage that misses take a register and raise the write
        window to 14. The requirements fix the grant at one cycle and grant to
@@ -411,8 +412,11 @@ and the sign-off run. Their results are kept with the runs.
        repair with SLVT by slack and by trimming each bank's lead toward
        54 ps at FF with its tap buffer's strength. No RTL changed.
      - Setup by stage at global route (run r17: A1 +83.1 ps at 800 ps) and
-       sign-off setup of ``blt_1250`` at SS (run r18); the write queue's
-       13-cycle assertion in every testbench run; ``make clock-final``
+       on the final database (run r20: A1 +220.5 ps, write +43.7 ps, by
+       ``make final-stages``); sign-off setup of ``blt_1250`` at SS, +5.3 ps
+       in run r20; the write queue's 13-cycle assertion in every testbench
+       run; ``make clock-final`` (banks 51.7 to 61.0 ps ahead at FF in run
+       r20)
    * - S3
      - The power estimate of the grade counted 2 mW of leakage where 1.1 mW
        exists (1.03 mW of it the SRAMs'), so the margin to 64 mW was misread.
@@ -421,9 +425,10 @@ and the sign-off run. Their results are kept with the runs.
        57.5 mW, or about 60 mW if the 3 mW a bank scales with the clock. The
        64 mW goal stands for both grades.
      - Sign-off power of ``blt_1250`` on the workload at 0.8 ns: 57.3 mW in
-       run r18 (banks 30.2, clock network 7.4, combinational 13.0, flops
-       6.7, leakage 1.1), against 54.1 mW at 1.125 GHz (banks 29.7, clock
-       network 6.7, combinational 11.7, flops 6.1, leakage 1.1)
+       run r20 (banks 30.2, clock network 7.4, combinational 13.1, flops
+       6.7, leakage 1.1), against release 1.1's 54.1 mW at 1.125 GHz in run
+       r16 (banks 29.7, clock network 6.8, combinational 11.6, flops 6.1,
+       leakage 1.1); run r18 gave 57.3 mW as well
    * - S4
      - A lower clock insertion for a few ps would move the block's outputs
        20 ps earlier against the GPU core's tree, which is balanced to
@@ -435,5 +440,5 @@ and the sign-off run. Their results are kept with the runs.
      - ``make clock-final`` against run r16's figures, seen to fail on a
        reference 20 ps lower (``make clock-final-bad``). It failed on run r18
        (326.9 ps at SS, 211.4 ps at FF), where repair had swapped clock
-       buffers to SLVT; the flow now holds them out of repair, and that
-       build (run r19) stopped before sign-off, so the case is still open
+       buffers to SLVT; the flow now holds them out of repair, and run r20
+       passed at 350.4 ps at SS and 218.6 ps at FF (8.3 and 6.4 ps below)

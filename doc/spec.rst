@@ -790,9 +790,13 @@ about 650 ps of logic and wire (735 ps at 888.8 ps). The SRAM's 218 ps read
 is 240 ps with its 10% derate, and its input setup is 50 ps. The early SRAM
 clock (up to 100 ps at SS) adds to G1 and takes from A1 and the write path,
 which is why each bank's lead is trimmed toward 54 ps at FF rather than
-left where the coarse tap choice puts it. The slack column is the worst
+left where the coarse tap choice puts it. The slack column gives the worst
 setup slack of the stage at global route after repair in run r17, which
-sorts every endpoint by stage.
+sorts every endpoint by stage, and on the final database of release 1.2
+(run r20, extracted, in the flow's own timing by ``make final-stages``). The
+worst endpoints of run r20 are the store head's clock gate enable from
+``st_ready`` (+5.3 ps, a port path) and the backend's held-write gate enables
+(+7.1 ps), which the table counts apart.
 
 .. list-table::
    :header-rows: 1
@@ -801,37 +805,38 @@ sorts every endpoint by stage.
    * - Path
      - Budget at 800 ps
      - Budget at 888.8 ps
-     - Slack at 800 ps, and note
+     - Slack at 800 ps (runs r17 and r20), and note
    * - A0a to A0c, sequencer, group pipe and arbiter
      - about 650 ps
      - about 735 ps
-     - -7.8 ps (run r17)
+     - -7.8 ps at global route (run r17), +15.9 ps final (run r20)
    * - A1, request register to macro pin
      - about 530 ps
      - about 610 ps
-     - +83.1 ps (run r17). 800 less 25 uncertainty, 100 early clock and 50
-       setup, derated, less 65
+     - +83.1 ps (run r17), +220.5 ps (run r20). 800 less 25 uncertainty,
+       100 early clock and 50 setup, derated, less 65
    * - G1, macro output to window register
      - about 565 ps
      - about 650 ps
-     - +141.9 ps (run r17). The cycle plus 85 early clock minus 240 read and
-       25 setup, derated
+     - +141.9 ps (run r17), +131.8 ps (run r20). The cycle plus 85 early
+       clock minus 240 read and 25 setup, derated
    * - G2, tap select and unpack
      - about 650 ps
      - about 735 ps
-     - +2.6 ps (run r17), within one side
+     - +2.6 ps (run r17), +53.0 ps (run r20), within one side
    * - F1a, F1b, F2a, F2b, each lerp stage
      - about 650 ps
      - about 735 ps
-     - F1 +11.4 ps and F2 +11.9 ps (run r17). 800 ps per lerp, split in two
+     - F1 +11.4 ps and F2 +11.9 ps (run r17), F1 +38.9 ps and F2
+       +54.2 ps (run r20). 800 ps per lerp, split in two
    * - F3, narrow and pack
      - about 650 ps
      - about 735 ps
-     - +121.0 ps (run r17)
+     - +121.0 ps (run r17), +150.6 ps (run r20)
    * - Write data, queue to eight banks
      - about 530 ps
      - about 610 ps
-     - +3.7 ps (run r17), same capture as A1
+     - +3.7 ps (run r17), +43.7 ps (run r20), same capture as A1
    * - F1W to F2a, wire around the keep-out
      - about 250 ps
      - about 335 ps

@@ -298,3 +298,14 @@ from synthesis, without the eight SRAMs (11,007 um2 by their Liberty).
      - +5.0 ps at FF (flow, after the ECO's repair)
      - 0
      - not judged
+   * - :doc:`r20_release_1_2`
+     - a9556e6
+     - 2
+     - sign-off and release runs, SIGNOFF PASS for ``blt`` and ``blt_1250``; every project check passed (release 1.2)
+     - 52,199
+     - 6,595
+     - +5.3 at 800 ps, +94.1 at 888.8 ps (sign-off, SS)
+     - 0.0
+     - +4.99 ps at FF (sign-off)
+     - 0
+     - 0 router markers, 0 judged DRC markers
