@@ -85,9 +85,15 @@ Figures
      - 0.89% / 0.97%
 
 The register skew at SS is 18.8 ps above release 1.1's, and the port
-register skew 14.7 ps above; the cause was not analysed, since run r16's
-database is not at hand on this machine. The port registers' spread stays
-2.6 ps inside the 40 ps that 5% of 800 ps allows.
+register skew 14.7 ps above. Read on this run's final database: below the
+root delay chain the tree splits into the gated tree (``clkbuf_0_clk``,
+7,981 flops behind 935 clock gates) and the ungated register tree behind
+three more delay buffers (``clkbuf_0_clk_regs``, 422 flops). The latest port
+register at SS, the store head's ``head_data[64]`` at 387.7 ps, sits behind
+the head's clock gate on the gated tree. Why the spread grew against run r16
+was not analysed, since run r16's database is not at hand on this machine.
+The port registers' spread stays 2.6 ps inside the 40 ps that 5% of 800 ps
+allows.
 
 Power against release 1.1 (review row S3), sign-off's power run on the
 workload at TT:
