@@ -34,7 +34,7 @@ of run r16 (release 1.1, commit 37bcfd9).
      - +94.1 ps
      - +5.3 ps
    * - Worst output setup slack at SS
-     - not recorded
+     - not recorded in run r16's record
      - +111.4 ps
      - +22.6 ps
    * - Worst hold slack at FF (and at SS)
@@ -77,9 +77,9 @@ What changed for the GPU core:
   margin against the block's outputs shrinks by up to the earlier arrival.
 - Power at 1.25 GHz is 3.2 mW above that at 1.125 GHz, and the IR drop
   0.08 points higher.
-- Outline, pins, bank places, keep-out and its free tracks over the hole are
-  unchanged in place; the nets that cross the hole on M6 and M7 are those of
-  the new routing (see Monitor keep-out).
+- Outline, pins, bank places and the keep-out are unchanged. The nets that
+  cross the hole on M6 and M7, and with them the free tracks there, are those
+  of the new routing (see Monitor keep-out).
 - The scan chain lengths are those of ``scan_chains.csv`` of the delivered
   netlist (see Scan).
 
