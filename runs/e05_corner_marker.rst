@@ -140,6 +140,16 @@ where the cell LEFs are those of the three Vt flavours and the SRAM. The
 windows around the marker were checked with ``drt::check_drc -box`` in
 sessions of their own.
 
+Release 1.2's routed database
+------------------------------
+
+``make route-markers`` on the routed database of run r20 (release 1.2,
+``5_2_route.odb``) read 625 checker markers. Its 37 corner-spacing markers,
+on M2 to M6, are all between two nets and all at or above the rule in the
+drawn metal; none names a single net as the marker on ``net3592`` did, and
+the 575 markers inside one net's own metal are end-of-line, spacing and
+width markers. No marker of that run breaks a rule in the drawn metal.
+
 Not checked
 -----------
 
