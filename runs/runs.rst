@@ -309,3 +309,14 @@ from synthesis, without the eight SRAMs (11,007 um2 by their Liberty).
      - +4.99 ps at FF (sign-off)
      - 0
      - 0 router markers, 0 judged DRC markers
+   * - :doc:`r21_reproduction`
+     - f44dfeb
+     - 2
+     - sign-off and release runs, SIGNOFF PASS for ``blt`` and ``blt_1250``; every project check passed; the same netlist and figures as run r20
+     - 52,199
+     - 6,595
+     - +5.3 at 800 ps, +94.1 at 888.8 ps (sign-off, SS), the same as run r20
+     - 0.0
+     - +4.99 ps at FF (sign-off)
+     - 0
+     - 0 router markers, 0 judged DRC markers

@@ -109,6 +109,12 @@ rows that listed release 1.2 as open; this run closed them, and they were
 removed after it. At a release the directed bench does not count, and the
 control mutants stood at 18 of 20 (90%).
 
+Run r21, the same command in a clean clone of commit f44dfeb (release 1.2
+with the project's checks refactored and the documents of this release),
+rebuilt the same final netlist byte for byte and the same parasitics, and
+gave the same sign-off figures for both configurations; every project
+check passed, and both release runs gave SIGNOFF PASS (run record r21).
+
 The first full build at 800 ps (run r18, commit ca7656e) passed sign-off in
 both grades but missed the insertion bound by 31.8 ps, because repair after
 the tree had swapped clock buffers to SLVT. The flow now holds every clock
