@@ -164,7 +164,7 @@ Makefile). A build made at another period must start again from synthesis.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the landing checks: lock, bench, coverage and mutants, the flow through placement, the early sign-off of both grades on the placed database, the floorplan, outline and pin, scan, SLVT, cells-with-no-load and registered-output checks, the bank gate assertion's late-enable case and the router marker measurement's bad input, each check with its bad input |
-| `make place` | synthesis to the placed database in `build/blt/` (about 5 minutes on 8 threads) |
+| `make place` | synthesis to the placed database in `build/blt/` (about 4 minutes of stage time on 8 threads in run r20) |
 | `make bench` | the fifteen testbench runs on the RTL through `signoff` |
 | `make mutants` | the mutant runs |
 | `make model` | the Murphi ordering models (outside CI) |
