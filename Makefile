@@ -136,13 +136,15 @@ clean-flow:
 # ---------------------------------------------------------------------------
 
 # Runs one OpenROAD script with a log of its own, with optional environment
-# settings: $(call backend_stage,SCRIPT,LOG,SETTINGS)
+# settings: $(call backend_stage,SCRIPT,LOG,SETTINGS). FLOW_DIR is passed
+# on explicitly, because a private pattern value (the ECO's folder) is not
+# exported to the recipe.
 BACKEND_OPENROAD = QT_QPA_PLATFORM=offscreen timeout $(STAGE_TIMEOUT) openroad -no_init -no_splash -exit
 
 define backend_stage
 	@mkdir -p $(FLOW_DIR)
 	@start=$$(date +%s); \
-	$(3) /usr/bin/time -f "%M" -o $(FLOW_DIR)/$(2).memory env $(BACKEND_OPENROAD) $(1) -log $(FLOW_DIR)/$(2).log > $(FLOW_DIR)/$(2).out; \
+	$(3) FLOW_DIR=$(FLOW_DIR) /usr/bin/time -f "%M" -o $(FLOW_DIR)/$(2).memory env $(BACKEND_OPENROAD) $(1) -log $(FLOW_DIR)/$(2).log > $(FLOW_DIR)/$(2).out; \
 	status=$$?; \
 	echo "$(2) $$(( $$(date +%s) - start )) s $$(( $$(tail -1 $(FLOW_DIR)/$(2).memory) / 1024 )) MB" >> $(FLOW_DIR)/runtimes.txt; \
 	if [ $$status -ne 0 ]; then tail -20 $(FLOW_DIR)/$(2).log; exit $$status; fi
@@ -242,18 +244,19 @@ FILL_INPUT = $(if $(filter 1,$(ECO)),$(FLOW_DIR)/5_3_eco.odb,$(FLOW_DIR)/5_2_rou
 $(FLOW_DIR)/5_3_1_eco_repair.odb: $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_2_route.spef flow/eco.tcl $(CONSTRAINTS)
 	$(call backend_stage,flow/eco.tcl,eco)
 
-# $(call eco_pass,N,INPUT,OUTPUT,AGAIN): route pass N from INPUT, then its
-# check, which writes OUTPUT
+# $(call eco_pass,N,INPUT,OUTPUT,AGAIN,STEM,LOG): route pass N from INPUT,
+# written to STEM_route_N.odb, then its check, which writes OUTPUT; their logs
+# are LOG_route_N and LOG_check_N
 define eco_pass
-$(FLOW_DIR)/5_3_2_eco_route_$(1).odb: private STAGE_TIMEOUT = 60m
-$(FLOW_DIR)/5_3_2_eco_route_$(1).odb: $(2) flow/eco_route.tcl
-	$$(call backend_stage,flow/eco_route.tcl,eco_route_$(1),ECO_ROUTE_INPUT=$$< ECO_ROUTE_OUTPUT=$$@)
+$(5)_route_$(1).odb: private STAGE_TIMEOUT = 60m
+$(5)_route_$(1).odb: $(2) flow/eco_route.tcl
+	$$(call backend_stage,flow/eco_route.tcl,$(6)_route_$(1),ECO_ROUTE_INPUT=$$< ECO_ROUTE_OUTPUT=$$@)
 
-$(3): $(FLOW_DIR)/5_3_2_eco_route_$(1).odb flow/eco_check.tcl
-	$$(call backend_stage,flow/eco_check.tcl,eco_check_$(1),ECO_CHECK_INPUT=$$< ECO_CHECK_OUTPUT=$$@ ECO_ROUTE_AGAIN=$(4))
+$(3): $(5)_route_$(1).odb flow/eco_check.tcl
+	$$(call backend_stage,flow/eco_check.tcl,$(6)_check_$(1),ECO_CHECK_INPUT=$$< ECO_CHECK_OUTPUT=$$@ ECO_ROUTE_AGAIN=$(4))
 endef
-$(eval $(call eco_pass,1,$(FLOW_DIR)/5_3_1_eco_repair.odb,$(FLOW_DIR)/5_3_3_eco_check_1.odb,1))
-$(foreach pass,$(wordlist 2,$(ECO_PASSES),1 2 3 4 5 6 7 8 9),$(eval $(call eco_pass,$(pass),$(FLOW_DIR)/5_3_3_eco_check_$(shell expr $(pass) - 1).odb,$(if $(filter $(pass),$(ECO_PASSES)),$(FLOW_DIR)/5_3_eco.odb,$(FLOW_DIR)/5_3_3_eco_check_$(pass).odb),$(if $(filter $(pass),$(ECO_PASSES)),0,1))))
+$(eval $(call eco_pass,1,$(FLOW_DIR)/5_3_1_eco_repair.odb,$(FLOW_DIR)/5_3_3_eco_check_1.odb,1,$(FLOW_DIR)/5_3_2_eco,eco))
+$(foreach pass,$(wordlist 2,$(ECO_PASSES),1 2 3 4 5 6 7 8 9),$(eval $(call eco_pass,$(pass),$(FLOW_DIR)/5_3_3_eco_check_$(shell expr $(pass) - 1).odb,$(if $(filter $(pass),$(ECO_PASSES)),$(FLOW_DIR)/5_3_eco.odb,$(FLOW_DIR)/5_3_3_eco_check_$(pass).odb),$(if $(filter $(pass),$(ECO_PASSES)),0,1),$(FLOW_DIR)/5_3_2_eco,eco)))
 
 # Timing of the ECO's result on its own extracted parasitics
 $(FLOW_DIR)/5_3_eco.spef: $(FLOW_DIR)/5_3_eco.odb flow/extract.tcl
@@ -388,26 +391,42 @@ bank-clock-activity-bad:
 	@grep "^FAIL" $(FLOW_DIR)/activity_bad.log
 	@echo "bank_clock_activity rejected the missing clock pin, as it must"
 
-# Both speed grades judge the one build: blt at 888.8 ps and blt_1250 at
-# 800 ps. The two runs go one after the other, since each renews its own rows
-# of runs/signoff.csv with --record. The release runs follow the project's
-# checks, side by side, since they record nothing.
+# Release 1.2's rebuilt database is judged by blt (888.8 ps) and blt_1250
+# (800 ps), and the ECO'd database of release 1.3 by blt_eco and blt_eco_1250.
+# The four runs go one after the other, since each renews its own rows of
+# runs/signoff.csv with --record. The project's checks on both databases run
+# beside them, except the bank clock activity, which reads a run's power
+# folder and follows it. The release runs come last, two at a time, since
+# they record nothing.
 SIGNOFF_OUT_1250 ?= build/signoff/blt_1250
 SIGNOFF_RELEASE_OUT ?= build/signoff_release
+SIGNOFF_NAMES = blt blt_1250 blt_eco blt_eco_1250
+ACTIVITY_CHECKS = bank-clock-activity bank-clock-activity-bad
 .PHONY: signoff final-floorplan final-vt
-signoff: final handoff
-	@status=0; \
-	signoff run signoff/blt.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/blt_1250.toml -j 8 --out $(SIGNOFF_OUT_1250) $(SIGNOFF_FLAGS) || status=1; \
-	for check in $(FINAL_CHECKS); do \
+signoff: final handoff eco-final
+	@status=0; mkdir -p build/signoff; rm -f build/signoff/failed; \
+	( for name in $(SIGNOFF_NAMES); do \
+	    signoff run signoff/$$name.toml -j 8 --out build/signoff/$$name $(SIGNOFF_FLAGS) || echo "$$name" >> build/signoff/failed; \
+	  done ) & runs=$$!; \
+	for check in $(filter-out $(ACTIVITY_CHECKS),$(FINAL_CHECKS)); do \
 	  $(MAKE) -s $$check || { echo "make signoff: $$check FAILED"; status=1; }; \
 	done; \
+	$(MAKE) -s ECO_CHECKS="$(filter-out $(ACTIVITY_CHECKS),$(ECO_CHECKS))" eco-checks || status=1; \
+	wait $$runs; \
+	if [ -s build/signoff/failed ]; then echo "make signoff: sign-off FAILED for $$(cat build/signoff/failed)"; status=1; fi; \
+	for check in $(ACTIVITY_CHECKS); do \
+	  $(MAKE) -s $$check || { echo "make signoff: $$check FAILED"; status=1; }; \
+	done; \
+	$(MAKE) -s ECO_CHECKS="$(ACTIVITY_CHECKS)" eco-checks || status=1; \
 	mkdir -p $(SIGNOFF_RELEASE_OUT); \
-	signoff run signoff/blt.toml --release -j 7 --out $(SIGNOFF_RELEASE_OUT)/blt > $(SIGNOFF_RELEASE_OUT)/blt.log 2>&1 & blt_job=$$!; \
-	signoff run signoff/blt_1250.toml --release -j 7 --out $(SIGNOFF_RELEASE_OUT)/blt_1250 > $(SIGNOFF_RELEASE_OUT)/blt_1250.log 2>&1 & fast_job=$$!; \
-	wait $$blt_job || { echo "make signoff: release run of blt FAILED"; status=1; }; \
-	wait $$fast_job || { echo "make signoff: release run of blt_1250 FAILED"; status=1; }; \
-	tail -n 2 $(SIGNOFF_RELEASE_OUT)/blt.log $(SIGNOFF_RELEASE_OUT)/blt_1250.log; \
+	for pair in "blt blt_1250" "blt_eco blt_eco_1250"; do \
+	  jobs=""; \
+	  for name in $$pair; do \
+	    signoff run signoff/$$name.toml --release -j 7 --out $(SIGNOFF_RELEASE_OUT)/$$name > $(SIGNOFF_RELEASE_OUT)/$$name.log 2>&1 & jobs="$$jobs $$!"; \
+	  done; \
+	  for job in $$jobs; do wait $$job || { echo "make signoff: a release run of $$pair FAILED"; status=1; }; done; \
+	done; \
+	for name in $(SIGNOFF_NAMES); do tail -n 1 $(SIGNOFF_RELEASE_OUT)/$$name.log; done; \
 	exit $$status
 
 final-floorplan: $(FLOW_DIR)/6_final.odb
@@ -685,6 +704,99 @@ pin-table: $(FLOW_DIR)/6_final.odb scripts/pin_table.tcl
 keepout-table: $(FLOW_DIR)/6_final.odb scripts/keepout_report.tcl scripts/layout_shapes.tcl
 	@test -n "$(RUN)" || { echo "keepout-table: name the run, as in RUN=r11" >&2; exit 1; }
 	RUN=$(RUN) $(OPENROAD) scripts/keepout_report.tcl -log $(FLOW_DIR)/keepout_report.log
+
+# ---------------------------------------------------------------------------
+# Release 1.3: the command context field, an ECO on release 1.2
+#
+# The RTL stays at release 1.2. The decoder, model and testbench changes are
+# patches in eco/, applied to a copy under build/eco, whose synthesis is what
+# sign-off's equiv proves the ECO'd netlist against. eco/context_field.tcl
+# reconnects the reserved-zero test on release 1.2's final database, the
+# flow's route passes route the touched nets alone, and final and handoff then
+# write the views from the ECO'd database in build/blt_eco.
+# ---------------------------------------------------------------------------
+
+ECO_DIR = build/blt_eco
+ECO_SOURCES = build/eco
+ECO_BASE ?= $(FLOW_DIR)/6_final.odb
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_SIGNOFF_OUT ?= build/signoff/blt_eco
+ECO_SIGNOFF_OUT_1250 ?= build/signoff/blt_eco_1250
+
+# Paths in the copy's design.json point into the copy
+ECO_JSON_PATHS = import json, sys; \
+  prefix = sys.argv[2] + "/"; \
+  design = json.load(open(sys.argv[1])); \
+  moved = lambda path: prefix + path if path.startswith(("rtl/", "tb/")) else path; \
+  design["files"] = [moved(path) for path in design["files"]]; \
+  design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]; \
+  design["model"] = moved(design["model"]); \
+  json.dump(design, open(sys.argv[1], "w"), indent=2)
+
+$(ECO_SOURCES)/design.json: design.json $(wildcard rtl/*.sv tb/*.sv) $(ECO_PATCHES)
+	@rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
+	@cp -r rtl tb design.json $(ECO_SOURCES)/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -s -p1 -d $(ECO_SOURCES) < $$patch || { echo "eco: $$patch does not apply"; rm -f $@; exit 1; }; \
+	done
+	@python3 -c '$(ECO_JSON_PATHS)' $@ $(ECO_SOURCES)
+
+.PHONY: eco-sources eco-synth eco-final eco-checks eco-cross
+eco-sources: $(ECO_SOURCES)/design.json
+
+eco-synth: $(ECO_SOURCES)/design.json
+	$(MAKE) FLOW_DIR=$(ECO_DIR) DESIGN_JSON=$< $(ECO_DIR)/synth.v
+
+# The ECO's stages, read only when the ECO's folder is not the flow's own
+ifneq ($(FLOW_DIR),$(ECO_DIR))
+# The ECO's stages write their logs into its own folder
+$(ECO_DIR)/%.odb: private FLOW_DIR = $(ECO_DIR)
+
+$(ECO_DIR)/6_1_context_field.odb: $(ECO_BASE) eco/context_field.tcl
+	$(call backend_stage,eco/context_field.tcl,context_field,ECO_BASE=$< ECO_OUTPUT=$@)
+
+$(eval $(call eco_pass,1,$(ECO_DIR)/6_1_context_field.odb,$(ECO_DIR)/6_3_context_check_1.odb,1,$(ECO_DIR)/6_2_context,context))
+$(eval $(call eco_pass,2,$(ECO_DIR)/6_3_context_check_1.odb,$(ECO_DIR)/6_3_context_check_2.odb,1,$(ECO_DIR)/6_2_context,context))
+$(eval $(call eco_pass,3,$(ECO_DIR)/6_3_context_check_2.odb,$(ECO_DIR)/6_3_context.odb,0,$(ECO_DIR)/6_2_context,context))
+
+# The ECO'd database takes the place of the fill stage's output, so that the
+# final stage and the hand-off views are the base's own scripts. The routed
+# database before it is not in the ECO's folder, and -o keeps make from
+# building it there.
+$(ECO_DIR)/5_4_fill.odb: $(ECO_DIR)/6_3_context.odb
+	ln -f $< $@
+
+$(ECO_DIR)/scan_chains.csv: $(FLOW_DIR)/6_final.odb
+	cp $(FLOW_DIR)/scan_chains.csv $@
+endif
+
+eco-final: eco-synth $(ECO_DIR)/5_4_fill.odb $(ECO_DIR)/scan_chains.csv
+	$(MAKE) FLOW_DIR=$(ECO_DIR) ECO=0 -o $(ECO_DIR)/5_2_route.odb final handoff
+
+# The project's final checks on the ECO'd database. The two bad-input cases
+# that read the placed database or an RTL copy are the base's alone.
+ECO_CHECKS = $(filter-out dangling-bad gate-check-bad,$(FINAL_CHECKS))
+eco-checks:
+	@status=0; \
+	for check in $(ECO_CHECKS); do \
+	  $(MAKE) -s FLOW_DIR=$(ECO_DIR) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) $$check \
+	    || { echo "make eco-checks: $$check FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+# Each bench on the other release's netlist must fail in its errors run
+# alone: the locked bench at the bit-43 case on the ECO'd netlist, and the
+# patched bench at a context case on release 1.2's netlist
+CROSS_LOCKED_ERROR = store to tile 00000000 with no STORE outstanding
+CROSS_PATCHED_ERROR = token 00b1 \(tag 00b status 1\)
+eco-cross:
+	@rm -rf build/signoff/cross_locked build/signoff/cross_patched
+	-signoff run signoff/blt.toml --only gatesim -D flow=$(ECO_DIR) -j 8 --out build/signoff/cross_locked
+	-signoff run signoff/blt_eco.toml --only gatesim -D flow=$(FLOW_DIR) -j 8 --out build/signoff/cross_patched
+	python3 scripts/eco_cross.py build/signoff/cross_locked "$(CROSS_LOCKED_ERROR)" build/signoff/cross_patched "$(CROSS_PATCHED_ERROR)"
+	@if python3 scripts/eco_cross.py build/signoff/cross_locked "$(CROSS_PATCHED_ERROR)" > build/signoff/cross_bad.log; then \
+	  echo "eco_cross accepted the locked bench failing at the patched bench's case"; exit 1; fi
+	@echo "eco_cross rejected the swapped first errors, as it must"
 
 # Gate-level checks: scan flush and four-state reset
 #

@@ -217,7 +217,9 @@ A packet is a header beat and the payload beats that its opcode defines, with
      - Payload length in beats
    * - [55:44]
      - Tag, returned in the token
-   * - [43:16]
+   * - [43:40]
+     - Context, the number of the issuing context (release 1.3 on)
+   * - [39:16]
      - Reserved, must be zero
    * - [15:0]
      - Check: ``16'hB17E ^ header[63:48] ^ header[47:32] ^ header[31:16]``
@@ -252,7 +254,13 @@ A packet is a header beat and the payload beats that its opcode defines, with
 
 A packet is malformed when the header's check or reserved bits are wrong, the
 opcode is not in the table, the length differs from the opcode's, or
-``cmd_last`` comes on any beat other than the last. The block then consumes
+``cmd_last`` comes on any beat other than the last. The context field takes
+any value and is covered by the check like every other header bit, so the
+command processor computes the check over the header as it sends it. For
+example, FENCE with tag 1 and context 1 is ``0x5000_1100_0000_F07E``, while
+``0x5000_1100_0000_F17E``, whose check leaves the context out, is malformed.
+Releases 1.0 to 1.2 reserve bits [43:16] as a whole and return MALFORMED for
+a header with a nonzero context, whatever its check. The block then consumes
 beats up to and including the next beat with ``cmd_last`` and returns one
 token with status MALFORMED and the tag bits of the beat it took as the
 header. A packet cut by a reset therefore has its tail consumed as malformed.

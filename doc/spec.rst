@@ -100,7 +100,13 @@ pipeline and the eight banks.
 
 The control side owns every external port except the clock, reset and scan
 ports. The decoder checks each packet and registers the command in the hazard
-tracker in command order. The tracker resolves attachments and ring lookbacks
+tracker in command order. From release 1.3 on, header bits [43:40] carry the
+issuing context's number, which the decoder leaves out of its reserved-zero
+test and nothing else. The check still covers the header as sent, context
+included, and bits [39:16] must still be zero. Release 1.2 tested all of
+[43:16] for zero, so a packet with a nonzero context was MALFORMED. In release
+1.3 the change is made on release 1.2's layout by rewiring the zero test's
+gates (see "Release 1.3" in the integration notes). The tracker resolves attachments and ring lookbacks
 through the slot table at that point and decides when each command may start.
 The load engine sends one request at a time on ``ld_`` and asks for a bank
 write for each returning beat. The store engine asks for bank reads and sends

@@ -1,5 +1,10 @@
 include = ["signoff/blt.limits.toml", "signoff/blt_common.toml"]
 
+# Release 1.2, rebuilt by make
+[vars]
+sources = "."
+flow = "build/blt"
+
 # The 1.125 GHz grade: the layout closed at 800 ps, judged at 888.8 ps
 [[mode]]
 name = "func"

@@ -1,5 +1,10 @@
 include = ["signoff/blt.limits.toml", "signoff/blt_common.toml"]
 
+# Release 1.2, rebuilt by make
+[vars]
+sources = "."
+flow = "build/blt"
+
 # The 1.25 GHz grade: the same layout judged at 800 ps
 [[mode]]
 name = "func"

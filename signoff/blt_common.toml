@@ -1,11 +1,8 @@
-# The build and views that both speed grades judge
-design = "design.json"
+# The build and views that every configuration judges. Each one sets
+# sources (the design's RTL and testbench) and flow (its build folder); another
+# copy of the flow can be judged with -D flow=build/NAME.
+design = "$sources/design.json"
 patience = 4
-
-# The flow's build folder; another copy of the flow can be judged with
-# -D flow=build/NAME
-[vars]
-flow = "build/blt"
 
 [files]
 synth = "$flow/synth.v"
@@ -30,5 +27,5 @@ reason = "token status codes are 0 to 3, so the two upper status bits of cpl_tok
 # Directed cases beside the main testbench
 [[extra_bench]]
 top = "blt_mutant_tb"
-files = ["tb/blt_model_pkg.sv", "tests/bench/blt_mutant_tb.sv"]
+files = ["$sources/tb/blt_model_pkg.sv", "tests/bench/blt_mutant_tb.sv"]
 plusargs = ["+test=reuse"]
