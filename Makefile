@@ -721,6 +721,7 @@ ECO_SOURCES = build/eco
 ECO_BASE ?= $(FLOW_DIR)/6_final.odb
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_SIGNOFF_OUT ?= build/signoff/blt_eco
+ECO_FLOW = FLOW_DIR=$(ECO_DIR) DESIGN_JSON=$(ECO_SOURCES)/design.json ECO=0 -o $(ECO_DIR)/5_2_route.odb
 ECO_SIGNOFF_OUT_1250 ?= build/signoff/blt_eco_1250
 
 # Paths in the copy's design.json point into the copy
@@ -760,9 +761,9 @@ $(eval $(call eco_pass,2,$(ECO_DIR)/6_3_context_check_1.odb,$(ECO_DIR)/6_3_conte
 $(eval $(call eco_pass,3,$(ECO_DIR)/6_3_context_check_2.odb,$(ECO_DIR)/6_3_context.odb,0,$(ECO_DIR)/6_2_context,context))
 
 # The ECO'd database takes the place of the fill stage's output, so that the
-# final stage and the hand-off views are the base's own scripts. The routed
-# database before it is not in the ECO's folder, and -o keeps make from
-# building it there.
+# final stage, the hand-off views and the project's checks are the base's own
+# targets, run in the ECO's folder (ECO_FLOW). The routed database before it
+# is not in that folder, and -o keeps make from building the flow there.
 $(ECO_DIR)/5_4_fill.odb: $(ECO_DIR)/6_3_context.odb
 	ln -f $< $@
 
@@ -771,7 +772,7 @@ $(ECO_DIR)/scan_chains.csv: $(FLOW_DIR)/6_final.odb
 endif
 
 eco-final: eco-synth $(ECO_DIR)/5_4_fill.odb $(ECO_DIR)/scan_chains.csv
-	$(MAKE) FLOW_DIR=$(ECO_DIR) ECO=0 -o $(ECO_DIR)/5_2_route.odb final handoff
+	$(MAKE) $(ECO_FLOW) final handoff
 
 # The project's final checks on the ECO'd database. The two bad-input cases
 # that read the placed database or an RTL copy are the base's alone.
@@ -779,7 +780,7 @@ ECO_CHECKS = $(filter-out dangling-bad gate-check-bad,$(FINAL_CHECKS))
 eco-checks:
 	@status=0; \
 	for check in $(ECO_CHECKS); do \
-	  $(MAKE) -s FLOW_DIR=$(ECO_DIR) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) $$check \
+	  $(MAKE) -s $(ECO_FLOW) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) $$check \
 	    || { echo "make eco-checks: $$check FAILED"; status=1; }; \
 	done; \
 	exit $$status

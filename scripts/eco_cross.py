@@ -21,14 +21,15 @@ for folder, first_error in zip(args.runs[::2], args.runs[1::2]):
         failures += 1
         continue
 
-    runs = [item for item in check.get("items") or [] if item["name"].startswith("run/")]
+    # bench items are run/test=NAME, gate-level ones synth/ and final/
+    runs = [item for item in check.get("items") or [] if re.search(r"/test=", item["name"])]
     if not runs:
         print(f"FAIL eco_cross: {folder}: {args.check} has no bench runs")
         failures += 1
         continue
 
     for item in runs:
-        expected = "fail" if item["name"] == "run/test=errors" else "pass"
+        expected = "fail" if item["name"].endswith("/test=errors") else "pass"
         text = item.get("text", "")
         if item["status"] != expected:
             print(f"FAIL eco_cross: {folder}: {item['name']} is {item['status']}, expected {expected}: {text}")

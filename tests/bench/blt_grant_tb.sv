@@ -1,0 +1,539 @@
+// Directed cases beside the main testbench: aged claims and the write window
+module blt_grant_tb;
+
+  import blt_model_pkg::*;
+
+  logic clk = 0;
+  logic rst_n = 0;
+  logic scan_en = 0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  logic cmd_valid = 0;
+  logic cmd_ready;
+  logic [63:0] cmd_data = '0;
+  logic cmd_last = 0;
+
+  logic cpl_valid;
+  logic cpl_ready = 1;
+  logic [15:0] cpl_token;
+
+  logic pb_valid = 0;
+  logic pb_ready;
+  logic [10:0] pb_addr = '0;
+  logic [127:0] pb_data = '0;
+
+  logic ld_req_valid;
+  logic ld_req_ready = 1;
+  logic [31:0] ld_req_tile;
+  logic [9:0] ld_req_rows;
+  logic [5:0] ld_req_words;
+  logic [2:0] ld_req_tag;
+  logic ld_valid = 0;
+  logic ld_ready;
+  logic [127:0] ld_data = '0;
+  logic [2:0] ld_tag = '0;
+  logic ld_last = 0;
+
+  logic st_valid;
+  logic st_ready = 1;
+  logic [127:0] st_data;
+  logic st_first;
+  logic st_last;
+  logic [31:0] st_tile;
+
+  blt dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .cmd_valid(cmd_valid),
+    .cmd_ready(cmd_ready),
+    .cmd_data(cmd_data),
+    .cmd_last(cmd_last),
+    .cpl_valid(cpl_valid),
+    .cpl_ready(cpl_ready),
+    .cpl_token(cpl_token),
+    .pb_valid(pb_valid),
+    .pb_ready(pb_ready),
+    .pb_addr(pb_addr),
+    .pb_data(pb_data),
+    .ld_req_valid(ld_req_valid),
+    .ld_req_ready(ld_req_ready),
+    .ld_req_tile(ld_req_tile),
+    .ld_req_rows(ld_req_rows),
+    .ld_req_words(ld_req_words),
+    .ld_req_tag(ld_req_tag),
+    .ld_valid(ld_valid),
+    .ld_ready(ld_ready),
+    .ld_data(ld_data),
+    .ld_tag(ld_tag),
+    .ld_last(ld_last),
+    .st_valid(st_valid),
+    .st_ready(st_ready),
+    .st_data(st_data),
+    .st_first(st_first),
+    .st_last(st_last),
+    .st_tile(st_tile)
+  );
+
+  // clock and cycle count
+  real period_ns = 0.8888;
+  longint cycle = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  int errors = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR at cycle %0d: %s", cycle, message);
+  endfunction
+
+  // command issuer
+  typedef struct packed {
+    logic [63:0] data;
+    logic last;
+  } command_beat_t;
+
+  command_beat_t command_queue [$];
+
+  always @(posedge clk) begin
+    if (cmd_valid && cmd_ready) void'(command_queue.pop_front());
+    if (!(cmd_valid && !cmd_ready)) begin
+      cmd_valid <= command_queue.size() != 0;
+      cmd_data <= command_queue.size() != 0 ? command_queue[0].data : '0;
+      cmd_last <= command_queue.size() != 0 ? command_queue[0].last : 1'b0;
+    end
+  end
+
+  // pixel backend writer, one write offered per cycle while the queue holds any
+  typedef struct packed {
+    logic [10:0] address;
+    logic [127:0] data;
+  } backend_write_t;
+
+  backend_write_t backend_queue [$];
+
+  always @(posedge clk) begin
+    if (pb_valid && pb_ready) void'(backend_queue.pop_front());
+    if (!(pb_valid && !pb_ready)) begin
+      pb_valid <= backend_queue.size() != 0;
+      pb_addr <= backend_queue.size() != 0 ? backend_queue[0].address : '0;
+      pb_data <= backend_queue.size() != 0 ? backend_queue[0].data : '0;
+    end
+  end
+
+  // Memory. Each request is answered after a fixed latency, with ld_valid high
+  // on every beat.
+  typedef struct {
+    logic [31:0] tile;
+    int first_row;
+    int last_row;
+    int first_word;
+    int last_word;
+    logic [2:0] tag;
+    longint ready_cycle;
+    int row;
+    int word;
+  } memory_request_t;
+
+  memory_request_t memory_requests [$];
+  int load_latency = 2;
+  logic [31:0] memory_seed = 32'h5eed_0b03;
+
+  always @(posedge clk) begin
+    if (ld_valid && ld_ready) begin
+      if (memory_requests[0].word < memory_requests[0].last_word) begin
+        memory_requests[0].word++;
+      end else begin
+        memory_requests[0].word = memory_requests[0].first_word;
+        if (memory_requests[0].row < memory_requests[0].last_row) memory_requests[0].row++;
+        else void'(memory_requests.pop_front());
+      end
+    end
+
+    if (ld_req_valid && ld_req_ready) begin
+      memory_request_t request;
+      request.tile = ld_req_tile;
+      request.first_row = ld_req_rows[4:0];
+      request.last_row = ld_req_rows[9:5];
+      request.first_word = ld_req_words[2:0];
+      request.last_word = ld_req_words[5:3];
+      request.tag = ld_req_tag;
+      request.ready_cycle = cycle + load_latency;
+      request.row = request.first_row;
+      request.word = request.first_word;
+      memory_requests.push_back(request);
+    end
+
+    if (!(ld_valid && !ld_ready)) begin
+      if (memory_requests.size() != 0 && cycle >= memory_requests[0].ready_cycle) begin
+        ld_valid <= 1;
+        ld_data <= memory_word(memory_seed, memory_requests[0].tile, memory_requests[0].row, memory_requests[0].word);
+        ld_tag <= memory_requests[0].tag;
+        ld_last <= memory_requests[0].row == memory_requests[0].last_row &&
+                   memory_requests[0].word == memory_requests[0].last_word;
+      end else begin
+        ld_valid <= 0;
+      end
+    end
+  end
+
+  // monitor: reference model for tokens and stores
+  blt_model model;
+
+  bit store_collecting = 0;
+  int store_beat = 0;
+  store_expect store_current;
+  int tokens_checked = 0;
+  int stores_checked = 0;
+
+  // backend writes offered and not taken
+  int backend_stalls = 0;
+
+  // cycle of the token being watched
+  logic [11:0] watched_tag = '1;
+  longint watched_cycle = -1;
+
+  // cycle in which the watched backend write is taken
+  int backend_taken = 0;
+  int watched_write = -1;
+  longint watched_write_cycle = -1;
+
+  always @(posedge clk) begin
+    if (rst_n && model != null) begin
+      if (pb_valid && pb_ready) begin
+        model.pixel_write(pb_addr, pb_data);
+        backend_taken++;
+        if (backend_taken == watched_write) watched_write_cycle = cycle;
+      end
+      if (pb_valid && !pb_ready) backend_stalls++;
+
+      if (cmd_valid && cmd_ready) model.command_beat(cmd_data, cmd_last);
+
+      if (cpl_valid && cpl_ready) begin
+        if (model.expected_tokens.size() == 0) begin
+          fail($sformatf("token %h with no command outstanding", cpl_token));
+        end else begin
+          expected_token_t expected;
+          expected = model.expected_tokens.pop_front();
+          tokens_checked++;
+          if (cpl_token[15:4] == watched_tag) watched_cycle = cycle;
+          if (cpl_token !== expected.token) fail($sformatf("token %h, expected %h", cpl_token, expected.token));
+        end
+      end
+
+      if (ld_req_valid && ld_req_ready && model.expected_loads.size() != 0) void'(model.expected_loads.pop_front());
+
+      if (st_valid && st_ready) check_store_beat();
+    end
+  end
+
+  function automatic void check_store_beat();
+    if (st_first) begin
+      if (model.expected_stores.size() == 0) begin
+        fail($sformatf("store to tile %h with no STORE outstanding", st_tile));
+        return;
+      end
+      store_current = model.expected_stores.pop_front();
+      store_collecting = 1;
+      store_beat = 0;
+    end else if (!store_collecting) begin
+      fail("store beat without st_first");
+      return;
+    end
+    if (st_tile !== store_current.tile) fail($sformatf("st_tile %h, expected %h", st_tile, store_current.tile));
+    if (((st_data ^ store_current.data[store_beat]) & store_current.mask[store_beat]) !== '0)
+      fail($sformatf("store to tile %h beat %0d: %h, expected %h", st_tile, store_beat, st_data,
+                     store_current.data[store_beat]));
+    store_beat++;
+    if (st_last) begin
+      store_collecting = 0;
+      stores_checked++;
+    end
+  endfunction
+
+  // watchdog
+  always @(posedge clk) begin
+    if (cycle > 100000) begin
+      $display("ERROR: cycle limit reached");
+      $display("BENCH FAIL watchdog");
+      $finish;
+    end
+  end
+
+  // issuing
+  int next_tag = 16;
+
+  function automatic logic [11:0] new_tag();
+    next_tag = (next_tag + 1) % 4096;
+    return 12'(next_tag);
+  endfunction
+
+  function automatic void push_packet(logic [63:0] beats [$]);
+    foreach (beats[i]) command_queue.push_back('{data: beats[i], last: i == beats.size() - 1});
+  endfunction
+
+  function automatic logic [11:0] issue_blit(blit_t blit);
+    logic [11:0] tag;
+    tag = new_tag();
+    push_packet('{make_header(OPCODE_BLIT, 4'd2, tag), blit_first_payload(blit), blit_second_payload(blit)});
+    return tag;
+  endfunction
+
+  function automatic logic [11:0] issue_store(int attachment, logic [31:0] tile);
+    logic [11:0] tag;
+    tag = new_tag();
+    push_packet('{make_header(OPCODE_STORE, 4'd1, tag), {29'd0, 3'(attachment), tile}});
+    return tag;
+  endfunction
+
+  function automatic void issue_config(int attachments, int ring_entries);
+    int formats [6];
+    formats = '{0, 0, 0, 0, 0, 0};
+    push_packet('{make_header(OPCODE_CONFIG, 4'd1, new_tag()), config_payload(attachments, ring_entries, 0, formats)});
+  endfunction
+
+  function automatic void issue_fence();
+    push_packet('{make_header(OPCODE_FENCE, 4'd0, new_tag())});
+  endfunction
+
+  function automatic void backend_write(int attachment, int row, int word, logic [127:0] data);
+    backend_queue.push_back('{address: {3'(attachment), 5'(row), 3'(word)}, data: data});
+  endfunction
+
+  function automatic blit_t copy_blit(int source, int destination);
+    blit_t blit;
+    blit.source = source;
+    blit.ring = 0;
+    blit.lookback = '{0, 0, 0, 0};
+    blit.destination = destination;
+    blit.hflip = 0;
+    blit.vflip = 0;
+    blit.x0 = 0;
+    blit.x1 = 31;
+    blit.y0 = 0;
+    blit.y1 = 31;
+    blit.u0 = 0;
+    blit.v0 = 0;
+    blit.du = 4096;
+    blit.dv = 4096;
+    return blit;
+  endfunction
+
+  function automatic logic [127:0] pattern(int attachment, int row, int word);
+    return memory_word(32'h0b04_0000 + 32'(attachment), 32'(attachment), row, word);
+  endfunction
+
+  function automatic void fill(int attachment);
+    for (int y = 0; y < 32; y++)
+      for (int w = 0; w < 8; w++) backend_write(attachment, y, w, pattern(attachment, y, w));
+  endfunction
+
+  // waiting
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_quiet();
+    longint start;
+    start = cycle;
+    while (command_queue.size() != 0 || backend_queue.size() != 0 || model.expected_tokens.size() != 0 ||
+           model.expected_stores.size() != 0 || memory_requests.size() != 0 || store_collecting) begin
+      @(posedge clk);
+      if (cycle - start > 50000) begin
+        $display("ERROR: still busy: %0d beats, %0d writes, %0d tokens, %0d stores queued", command_queue.size(),
+                 backend_queue.size(), model.expected_tokens.size(), model.expected_stores.size());
+        $display("BENCH FAIL watchdog");
+        $finish;
+      end
+    end
+  endtask
+
+  // Tests
+
+  // Aged store claim against the blit's groups. The blit is the narrow
+  // flipped copy of the main testbench's bank starvation case, eight rows
+  // at 4x vertically: per row a merge read, a read of source word 7, a
+  // merge read and a read of word 5, so bank 1 is read every other cycle
+  // and the merge reads hold the read data path in between. The
+  // STORE of attachment 2 is issued behind it with st_ready low, so it
+  // fills its output buffer and stops. One beat is let out at cycle 12,
+  // which lets the read of row 0, word 4 (bank 0) through. A second beat
+  // let out at cycle claim_pop starts the read of row 0, word 5 (bank 1),
+  // which never gets its bank while the blit runs, ages after 16 cycles
+  // and then takes bank 1 ahead of the group that needs it. With the pop
+  // at 15, 17, 19 and 21 the refused group is the last group of a word
+  // that reads a new source word, at 21 the last group of the blit. At 24
+  // the claim comes after the blit's last read.
+  task automatic claim_case(int claim_pop, output longint delay);
+    blit_t blit;
+    longint sent;
+    blit = copy_blit(1, 0);
+    blit.hflip = 1;
+    blit.x0 = 14;
+    blit.x1 = 18;
+    blit.y1 = 7;
+    blit.u0 = 23 * 4096;
+    blit.v0 = 7 * 4096;
+    blit.dv = 1024;
+    st_ready = 0;
+    watched_tag = issue_blit(blit);
+    watched_cycle = -1;
+    void'(issue_store(2, 32'h0b04_0100 + 32'(claim_pop)));
+    while (command_queue.size() != 0) @(posedge clk);
+    sent = cycle;
+    for (int t = 0; t < 200; t++) begin
+      @(negedge clk);
+      st_ready = t == 12 || t == claim_pop;
+    end
+    st_ready = 1;
+    wait_quiet();
+    delay = watched_cycle - sent;
+    wait_cycles(20);
+  endtask
+
+  // A refused group goes down the pipe only when it is granted, and every
+  // group behind it follows one cycle later. One refusal therefore delays
+  // the blit's last write and its token by one cycle, whichever group it
+  // hit, and a group refused as the blit's last must not let the token out
+  // early.
+  task automatic test_claim();
+    int pops [5];
+    longint delays [5];
+    pops = '{15, 17, 19, 21, 24};
+    issue_config(5, 2);
+    wait_quiet();
+    fill(0);
+    fill(1);
+    fill(2);
+    wait_quiet();
+    foreach (pops[i]) begin
+      claim_case(pops[i], delays[i]);
+      $display("claim: store beat let out at %0d, blit token %0d cycles after the commands", pops[i], delays[i]);
+    end
+    for (int i = 1; i < 4; i++)
+      if (delays[i] != delays[0])
+        fail($sformatf("a claim against the blit's group with the pop at %0d gave its token after %0d cycles, at %0d after %0d",
+                       pops[i], delays[i], pops[0], delays[0]));
+    if (delays[3] != delays[4] + 1)
+      fail($sformatf("a claim against the blit's last group gave its token after %0d cycles, %0d without a claim",
+                     delays[3], delays[4]));
+    void'(issue_store(0, 32'h0b04_0000));
+    wait_quiet();
+  endtask
+
+  // Write release by the window. Blit 1 into 0 is one word wide, 16 rows
+  // at 4x horizontally and 2x vertically, so its words go to banks 4, 2, 6
+  // and 0 in turn. Blit 3 into 4 follows it at once, and its first groups
+  // read each of those banks in the two cycles in which the word for it
+  // comes up. The last four queued words of the first blit then take three
+  // cycles each instead of one, and its last word is written in L + 15 for
+  // a last grant in L. Four backend writes into attachment 0 are sent
+  // behind both commands. The first one waits in the held register for the
+  // first blit, and the fourth is taken once the first has landed.
+  task automatic window_case(bit second, output longint delay);
+    blit_t first_blit;
+    blit_t second_blit;
+    longint sent;
+    first_blit = copy_blit(1, 0);
+    first_blit.hflip = 1;
+    first_blit.x0 = 2;
+    first_blit.x1 = 3;
+    first_blit.y0 = 13;
+    first_blit.y1 = 28;
+    first_blit.u0 = 'h1e115;
+    first_blit.v0 = 'h7f81;
+    first_blit.du = 1024;
+    first_blit.dv = 2048;
+    second_blit = copy_blit(3, 4);
+    second_blit.hflip = 1;
+    second_blit.x0 = 1;
+    second_blit.x1 = 1;
+    second_blit.y0 = 20;
+    second_blit.y1 = 31;
+    second_blit.u0 = 'hf713;
+    second_blit.v0 = 'h3988;
+    second_blit.du = 1024;
+    void'(issue_blit(first_blit));
+    if (second) void'(issue_blit(second_blit));
+    while (command_queue.size() > (second ? 3 : 0)) @(posedge clk);
+    sent = cycle;
+    while (command_queue.size() != 0) @(posedge clk);
+    watched_write = backend_taken + 4;
+    watched_write_cycle = -1;
+    for (int k = 0; k < 4; k++) backend_write(0, k, 7, pattern(5, k, second));
+    wait_quiet();
+    delay = watched_write_cycle - sent;
+    wait_cycles(20);
+  endtask
+
+  // Without the second blit the first one's last word lands in L + 9 and
+  // its writes-done pulse releases the held write from L + 11. With it,
+  // the window releases the write from L + 15 although the word lands
+  // later, so the fourth backend write may come at most four cycles later.
+  // Each tracker entry has its own window, and three commands a round put
+  // the first blit into each of the eight entries in turn.
+  task automatic test_window();
+    longint alone;
+    longint behind;
+    issue_config(5, 2);
+    wait_quiet();
+    fill(1);
+    fill(3);
+    wait_quiet();
+    window_case(0, alone);
+    for (int round = 0; round < 8; round++) begin
+      window_case(1, behind);
+      issue_fence();
+      wait_quiet();
+      $display("window: fourth backend write taken %0d cycles after the blit alone, %0d with a second blit", alone,
+               behind);
+      if (behind > alone + 4)
+        fail($sformatf("a backend write held by a blit was released %0d cycles later behind a second blit, at most 4 expected",
+                       behind - alone));
+    end
+    void'(issue_store(0, 32'h0b04_0010));
+    void'(issue_store(4, 32'h0b04_0014));
+    wait_quiet();
+  endtask
+
+  // Run control
+  initial begin
+    string test;
+    test = "claim";
+    void'($value$plusargs("test=%s", test));
+
+    model = new(memory_seed);
+
+    wait_cycles(4);
+    @(negedge clk);
+    rst_n = 1;
+    wait_cycles(8);
+
+    case (test)
+      "claim": test_claim();
+      "window": test_window();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+
+    wait_quiet();
+    wait_cycles(40);
+    if (cpl_valid || st_valid || ld_req_valid) fail("output valid with nothing outstanding");
+    $display("%0d tokens and %0d stores checked", tokens_checked, stores_checked);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL after %0d errors", errors);
+    $finish;
+  end
+
+endmodule
