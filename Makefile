@@ -394,30 +394,24 @@ bank-clock-activity-bad:
 # Release 1.2's rebuilt database is judged by blt (888.8 ps) and blt_1250
 # (800 ps), and the ECO'd database of release 1.3 by blt_eco and blt_eco_1250.
 # The four runs go one after the other, since each renews its own rows of
-# runs/signoff.csv with --record. The project's checks on both databases run
-# beside them, except the bank clock activity, which reads a run's power
-# folder and follows it. The release runs come last, two at a time, since
-# they record nothing.
-SIGNOFF_OUT_1250 ?= build/signoff/blt_1250
+# runs/signoff.csv with --record. The project's checks follow, those of the
+# two databases side by side, because the shift timing and bank clock
+# activity read a run's folder. The release runs come last, two at a time,
+# since they record nothing.
 SIGNOFF_RELEASE_OUT ?= build/signoff_release
 SIGNOFF_NAMES = blt blt_1250 blt_eco blt_eco_1250
-ACTIVITY_CHECKS = bank-clock-activity bank-clock-activity-bad
 .PHONY: signoff final-floorplan final-vt
 signoff: final handoff eco-final
-	@status=0; mkdir -p build/signoff; rm -f build/signoff/failed; \
-	( for name in $(SIGNOFF_NAMES); do \
-	    signoff run signoff/$$name.toml -j 8 --out build/signoff/$$name $(SIGNOFF_FLAGS) || echo "$$name" >> build/signoff/failed; \
-	  done ) & runs=$$!; \
-	for check in $(filter-out $(ACTIVITY_CHECKS),$(FINAL_CHECKS)); do \
-	  $(MAKE) -s $$check || { echo "make signoff: $$check FAILED"; status=1; }; \
+	@status=0; \
+	for name in $(SIGNOFF_NAMES); do \
+	  signoff run signoff/$$name.toml -j 8 --out build/signoff/$$name $(SIGNOFF_FLAGS) \
+	    || { echo "make signoff: sign-off of $$name FAILED"; status=1; }; \
 	done; \
-	$(MAKE) -s ECO_CHECKS="$(filter-out $(ACTIVITY_CHECKS),$(ECO_CHECKS))" eco-checks || status=1; \
-	wait $$runs; \
-	if [ -s build/signoff/failed ]; then echo "make signoff: sign-off FAILED for $$(cat build/signoff/failed)"; status=1; fi; \
-	for check in $(ACTIVITY_CHECKS); do \
-	  $(MAKE) -s $$check || { echo "make signoff: $$check FAILED"; status=1; }; \
-	done; \
-	$(MAKE) -s ECO_CHECKS="$(ACTIVITY_CHECKS)" eco-checks || status=1; \
+	( failed=0; for check in $(FINAL_CHECKS); do \
+	    $(MAKE) -s $$check || { echo "make signoff: $$check FAILED"; failed=1; }; \
+	  done; exit $$failed ) & base_checks=$$!; \
+	$(MAKE) -s eco-checks || status=1; \
+	wait $$base_checks || status=1; \
 	mkdir -p $(SIGNOFF_RELEASE_OUT); \
 	for pair in "blt blt_1250" "blt_eco blt_eco_1250"; do \
 	  jobs=""; \
@@ -722,7 +716,6 @@ ECO_BASE ?= $(FLOW_DIR)/6_final.odb
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_SIGNOFF_OUT ?= build/signoff/blt_eco
 ECO_FLOW = FLOW_DIR=$(ECO_DIR) DESIGN_JSON=$(ECO_SOURCES)/design.json ECO=0 -o $(ECO_DIR)/5_2_route.odb
-ECO_SIGNOFF_OUT_1250 ?= build/signoff/blt_eco_1250
 
 # Paths in the copy's design.json point into the copy
 ECO_JSON_PATHS = import json, sys; \
@@ -767,11 +760,16 @@ $(eval $(call eco_pass,3,$(ECO_DIR)/6_3_context_check_2.odb,$(ECO_DIR)/6_3_conte
 $(ECO_DIR)/5_4_fill.odb: $(ECO_DIR)/6_3_context.odb
 	ln -f $< $@
 
+# The ECO keeps the base's floorplan and scan chains, which the floorplan
+# check and the scan flush read from the ECO's folder
 $(ECO_DIR)/scan_chains.csv: $(FLOW_DIR)/6_final.odb
 	cp $(FLOW_DIR)/scan_chains.csv $@
+
+$(ECO_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/2_1_floorplan.odb
+	ln -f $< $@
 endif
 
-eco-final: eco-synth $(ECO_DIR)/5_4_fill.odb $(ECO_DIR)/scan_chains.csv
+eco-final: eco-synth $(ECO_DIR)/5_4_fill.odb $(ECO_DIR)/scan_chains.csv $(ECO_DIR)/2_1_floorplan.odb
 	$(MAKE) $(ECO_FLOW) final handoff
 
 # The project's final checks on the ECO'd database. The two bad-input cases

@@ -14,7 +14,10 @@ review of the power change of release 1.1 (bank clock gates, registered
 outputs and a lighter clock tree) against the requirements, the plan and the
 built RTL, flow and constraints. Rows S1 to S4 come from a review of the
 1.25 GHz speed grade of release 1.2 against the requirements, the limits and
-release 1.1 as built. Every fix is now part of the specification.
+release 1.1 as built. Rows E1 to E5 come from a review of the release 1.3
+context field ECO against the requirements and release 1.2 as built, and row
+M1 from the read of release 1.2's mutant survivors. Every fix is now part of
+the specification.
 
 The last column names the run that covers each case. The bench runs are
 ``+test=NAME`` runs of the top-level testbench, the models run under
@@ -442,3 +445,78 @@ and the sign-off run. Their results are kept with the runs.
        (326.9 ps at SS, 211.4 ps at FF), where repair had swapped clock
        buffers to SLVT; the flow now holds them out of repair, and run r20
        passed at 350.4 ps at SS and 218.6 ps at FF (8.3 and 6.4 ps below)
+   * - E1
+     - The plan said a header with any context value is taken as the same
+       header with zeros there, and also that the check covers the whole
+       header. FENCE, tag 1, context 1 with its check over the context
+       (``0x5000_1100_0000_F07E``) is OK by both, but
+       ``0x5000_1100_0000_F17E``, whose check leaves the context out, is OK
+       by the first rule and MALFORMED by the second.
+     - high
+     - The context bits only leave the reserved-zero test. The check is
+       taken over the header as sent, context included, as the command
+       processor computes it.
+     - Patched bench, ``+test=errors``: every opcode with contexts 1, 8, 6
+       and 15 and the check over them, both headers above, and FENCE and
+       STORE with the check taken without the context, MALFORMED
+   * - E2
+     - Gates that become constant or lose their load would need an
+       exemption, and the cell-with-no-load check has none. A NOR4 of bits
+       43 to 40 into a NAND whose input is tied high loses its load, and
+       tying the test's own output would also drop bits 39 to 16.
+     - medium
+     - Only input pins that bits [43:40] drive directly are reconnected, to
+       nets of the test that stay, so no gate becomes constant or unloaded
+       and no output is cut.
+     - ``make eco-checks`` on the ECO'd database, with the same checks as
+       the base and no exemption; sign-off ``equiv`` of the ECO'd netlist
+       against the patched RTL's synthesis (run e06)
+   * - E3
+     - The bench and model patches sit outside the lock, so a model patch
+       could narrow the reserved test to [39:17] and the bench would stop
+       testing bit 16.
+     - medium
+     - The patches touch only the changed rule, and two cross runs show it.
+       The locked bench on the ECO'd netlist must fail first at the bit-43
+       case of its errors run and pass every other run, and the patched
+       bench on release 1.2's netlist must fail first at a context case and
+       pass every other run.
+     - ``make eco-cross`` (gate-level runs of both benches, run e06); the
+       patched bench on decoders narrowed to [39:17] and to [38:16] fails
+       at the bit-16 and bit-39 cases
+   * - E4
+     - The new-cell fallback put cells into free sites, but the final
+       database has fillers in every gap, and the ECO route ran without pin
+       access.
+     - low
+     - Fillers near the decoder are removed and placed again, and the new
+       cells' pins get access in the ECO route. That branch is not scripted.
+       The ECO script stops (FLW 94) when a load of bits [43:40] is neither
+       the test, the check nor a capture flop, so it cannot be skipped
+       silently.
+     - Not taken: on release 1.2 the four bits feed one AND4 of the test,
+       and the metal-only change applied (run e06)
+   * - E5
+     - A tie cell already placed would be shared again, which broke the
+       320 ps slew limit, and the flow's tie repair would then add a cell.
+     - low
+     - No tie is used, and the ECO's route runs no tie or repair step.
+     - Sign-off ``frozen`` with ``base_layers`` kept and the goals
+       ``cells_added`` and ``cells_moved`` at most 0 (run e06: 0 and 0,
+       8 nets rerouted)
+   * - M1
+     - Mutants 24 (group pipe grant stuck at 1) and 94 (the tracker's
+       ``window[e] == 4'd1`` stuck at 0) survive the main bench, and run
+       record b03 found no sequence for either.
+     - low
+     - A directed testbench of its own (``tests/bench/blt_grant_tb.sv``)
+       builds each condition at the ports. For 24, a held store read is let
+       out so that its aged claim refuses the blit's last group, and one
+       refusal must cost the token exactly one cycle. For 94, a second blit
+       backs up the first one's write queue, and a held backend write must
+       be released at the window's end. No RTL changed.
+     - ``blt_grant_tb +test=claim`` fails on mutant 24 and ``+test=window``
+       on mutant 94 (run record b04); sign-off ``mutants`` with the extra
+       benches caught 30 of 30 and 20 of 20 in control on release 1.2's RTL
+       (run r22). At a release only the main bench counts, which still
+       leaves 24 and 94 as survivors there (96.7% and 90.0%)

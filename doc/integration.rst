@@ -83,6 +83,34 @@ What changed for the GPU core:
 - The scan chain lengths are those of ``scan_chains.csv`` of the delivered
   netlist (see Scan).
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's layout with one functional change. Header bits
+[43:40] carry the issuing context's number and are no longer tested for
+zero, so a packet with a nonzero context and a check computed over the
+header as sent completes instead of returning MALFORMED. Bits [39:16] stay
+reserved, and a header whose check leaves the context bits out is MALFORMED
+(see "Interface of the tile blit engine", section Command packets). Ports,
+latency, token codes and ordering rules are unchanged.
+
+The change was made as a metal-only ECO on release 1.2's final database
+(run record e06). Four input pins of one gate of the decoder's zero test
+were moved to other nets of that test and eight nets were routed again. No
+cell was added, moved, resized or removed. Only the masks of M1, M2, M3, M4,
+V1, V2 and V3 change, and V4 and M5 to M9 are the same as in release 1.2.
+Outline, pins, keep-out, clock tree, scan chains and the abstract (the LEF is
+the same file) are unchanged. The timing models, netlist and SPEF are new
+files, and the core should be re-timed with them, but the changed nets lie
+inside the decoder, far from every port.
+
+Sign-off of run r22 gave the ECO'd layout the figures of release 1.2 in both
+grades: setup +94.1 ps at 888.8 ps and +5.3 ps at 800 ps, hold +4.99 ps at
+FF, 54.1 and 57.3 mW at the workload, 0.89% and 0.97% static IR drop, and a
+port register skew of 37.4 ps. The clock tree, insertion delay, bank clock
+offsets and scan chains are those of release 1.2. ``make eco-final`` writes
+release 1.3's views into ``build/blt_eco/handoff`` under the same names.
+
 Views
 -----
 

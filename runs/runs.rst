@@ -2,8 +2,8 @@ Runs
 ====
 
 One row for each flow run that decided something. The bench's mutant and
-coverage runs are recorded in :doc:`b01_mutants`, :doc:`b02_mutants` and
-:doc:`b03_mutant_survivors`, and the hand-off views
+coverage runs are recorded in :doc:`b01_mutants`, :doc:`b02_mutants`,
+:doc:`b03_mutant_survivors` and :doc:`b04_mutant_sequences`, and the hand-off views
 rebuilt from run r10 in :doc:`h01_handoff_r10`. Timing is setup at the slow
 corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the SRAM and 25 ps of
 uncertainty. Clocks are ideal up to placement. Area is the standard-cell area
@@ -320,3 +320,14 @@ from synthesis, without the eight SRAMs (11,007 um2 by their Liberty).
      - +4.99 ps at FF (sign-off)
      - 0
      - 0 router markers, 0 judged DRC markers
+   * - :doc:`e06_context_field` (run r22)
+     - 61e92b7
+     - 2
+     - release 1.2 rebuilt and judged again (SIGNOFF PASS for ``blt`` and ``blt_1250``, run r20's figures); the context field ECO on its final database, SIGNOFF PASS for ``blt_eco`` and ``blt_eco_1250`` with ``frozen`` (release 1.3)
+     - 52,199 (52,419 for the patched RTL, for equivalence only)
+     - 6,595
+     - +5.3 at 800 ps, +94.1 at 888.8 ps (sign-off, SS), the same before and after the ECO
+     - 0.0
+     - +4.99 ps at FF (sign-off)
+     - 0
+     - 0 router markers on the 8 rerouted nets, 0 judged DRC markers

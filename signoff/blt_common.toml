@@ -28,9 +28,11 @@ reason = "token status codes are 0 to 3, so the two upper status bits of cpl_tok
 [[extra_bench]]
 top = "blt_mutant_tb"
 files = ["$sources/tb/blt_model_pkg.sv", "tests/bench/blt_mutant_tb.sv"]
+inc = ["tests/bench"]
 plusargs = ["+test=reuse"]
 
 [[extra_bench]]
 top = "blt_grant_tb"
 files = ["$sources/tb/blt_model_pkg.sv", "tests/bench/blt_grant_tb.sv"]
+inc = ["tests/bench"]
 plusargs = ["+test=claim", "+test=window"]

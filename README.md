@@ -9,6 +9,24 @@ destination pixels a clock. It is built as one flat ASAP7 hard macro in two
 speed grades from one layout: 1.25 GHz (800 ps at SS) and 1.125 GHz
 (888.8 ps at SS).
 
+Release 1.3 is release 1.2's layout with the command context field: header
+bits [43:40] carry the issuing context's number and leave the reserved-zero
+test, and bits [39:16] stay reserved (doc/interface.rst, section Command
+packets). The RTL stays at release 1.2, and the change is a metal-only ECO
+on release 1.2's final database (`eco/`, run record e06). Four input pins of
+one AND4 of the decoder's zero test moved to other nets of the test, eight
+nets were routed again on M1 to M4, and no cell was added, moved, resized or
+removed. In run r22 (commit 61e92b7 for the flow, the ECO and the
+configurations) sign-off gave SIGNOFF PASS for the ECO'd database as
+`signoff/blt_eco.toml` (888.8 ps) and `signoff/blt_eco_1250.toml`
+(800 ps), with its `frozen` table held to release 1.2's rebuilt database, and
+for release 1.2 as rebuilt (`blt` and `blt_1250`), with run r20's figures.
+Release 1.3 is **not yet declared signed off**: every sign-off check and
+project check passed, and `signoff run --release` passed for all four
+configurations (29 checks for `blt` and `blt_1250`, 30 with `frozen` for
+`blt_eco` and `blt_eco_1250`, `record` and `lock` among them), but the one `make signoff` from a clean clone
+of one commit that a release needs has not been run for it (see Open).
+
 Release 1.2 is commit a9556e6 and run r20, and it is **signed off** in both
 grades: `make signoff SIGNOFF_FLAGS=--record` in a clean clone of that commit
 built the design once at 800 ps and gave SIGNOFF PASS for
@@ -39,40 +57,44 @@ above M5 cross.
 
 Figures for release 1.2 come from run r20, `make signoff
 SIGNOFF_FLAGS=--record` in a clean clone of commit a9556e6 (run record r20),
-and those for release 1.1 from run r16 (commit 37bcfd9). Sign-off extracts its
-own parasitics, and its figures are recorded in `runs/signoff.csv` under the
-names `blt_1250` and `blt`. Where a figure does not depend on the period, the
+those for release 1.3 from run r22 (the ECO on release 1.2 rebuilt, with
+the flow and configurations of commit 61e92b7, the directed benches and the
+release runs of commit eabed65; run record e06), and those for release 1.1
+from run r16 (commit 37bcfd9). Sign-off extracts its own parasitics, and its
+figures are recorded in `runs/signoff.csv` under the names `blt_1250` and
+`blt`, and `blt_eco_1250` and `blt_eco` for release 1.3. Where a figure does not depend on the period, the
 1.125 GHz column says "same".
 
-| Target | Specification | Release 1.2 at 1.25 GHz (run r20) | Release 1.2 at 1.125 GHz (run r20) | Release 1.1 (run r16) | Source | Status |
-|---|---|---|---|---|---|---|
-| Power | at most 64 mW at the workload | 57.3 mW at TT: banks 30.2 mW, clock network 7.4, combinational 13.1, flops 6.7, leakage 1.1 | 54.1 mW: banks 29.7, clock network 6.7, combinational 11.8, flops 6.1, leakage 1.1 | 54.1 mW: banks 29.7, clock network 6.8, combinational 11.6, flops 6.1, leakage 1.1 | sign-off `power`, `goals` | met |
-| Core clock | 800 ps or 888.8 ps at SS (0.63 V, 100 C), setup 25 ps, hold 8 ps, hold also at FF | setup +5.3 ps at SS; hold +10.2 ps at SS, +7.8 ps at TT, +4.99 ps at FF, in both modes | setup +94.1 ps; hold the same | setup +28.7 ps (at 800 ps: -60.1); hold +15.7, +9.8, +4.45 ps | sign-off `slack`, 36 of 36 items | met |
-| SRAM clock | at least 45 ps ahead of the register mean at FF (R11) | 51.7 to 61.0 ps at FF, 75.4 to 94.9 ps at SS | same | 51.1 to 64.1 at FF, 78.0 to 106.1 at SS | `make clock-final`, extracted | met |
-| Bank clock gates | gate enabled in every cycle with `ce_in` high | assertion held in every bench run | gated clock pins toggle on 17.6% to 18.4% of clock edges in sign-off's power run | 17.6% to 18.4% | `blt_sram` assertion, `make gate-check-bad`, `make bank-clock-activity` | met |
-| Clock skew | registers on port paths within 5% of the period | 37.4 ps at SS (limit 40.0); all registers 67.8 ps at SS, 54.4 at FF | 37.4 ps (limit 44.4) | 22.7 ps (limit 44.4); 49.0 and 36.2 | sign-off `clocks`, `make clock-final` | met |
-| Clock slew | 60 ps at a register clock pin at TT | 32.0 ps; 46.3 ps before routing | same | 31.3; 46.4 | sign-off `clocks`, `scripts/clock_slew.tcl` in the tree stage | met |
-| Clock tree | one buffer at `clk`, no dummy loads, fewer buffers | 1,311 cells (368 buffers, 943 ICGx4), `clk` 2.74 fF in the SS model | same | 1,331 cells (379 buffers, 952 ICGx4), 2.88 fF | `make clock-final`, hand-off model | met |
-| Insertion delay | within 10 ps of release 1.1's at SS and FF (drop-in) | register mean 350.4 ps at SS, 266.5 at TT, 218.6 at FF (-8.3 and -6.4 ps) | same | 358.7, 273.6, 225.0 | sign-off `clocks`, `make clock-final` | met |
-| Registered outputs | every output leaves a flop | 233 outputs from flops through buffers or inverters only, 2 tied low, 0 from other logic | same | 233 from flops, 2 tied low | `make output-drivers` | met |
-| Cells with no load | none, through any chain of cells | 0 in the final database (57,368 cells) | same | 0 | `make dangling-final` | met |
-| Electrical | Liberty's 320 ps slew | no pin over | same | no pin over | sign-off `electrical`, 13 of 13 items | met |
-| Scan shift | 200 MHz, 16 chains | 16 chains of 525 or 526 flops (8,403 flops); flush, four-state reset and shift-mode timing of every scan input pass on the final netlist | same | the same chains | `make scan-flush`, `make reset-x`, `make shift-timing` | met |
-| Size | about 50,000 cells, LANES 2 to 4 | 52,199 cells after synthesis at LANES = 2; 57,362 placed cells | same | 52,199; 56,577 | sign-off `size`, `placement` | closed: LANES = 2 |
-| Vt | SLVT at most 32% of cells | 8.3% (4,771 SLVT, 50,242 LVT, 2,349 RVT) | same | 5.9% | `make final-vt` | met |
-| Outline | release 1.1's die and core (1.2:1) | die 221.616 x 184.680 um, core 217.296 x 178.200 um, 46.05% at floorplan, 49.9% final | same | the same outline, 49.7% final | `make final-floorplan`, `make lef-footprint`, sign-off `placement` | met |
-| Pins | release 1.1's pin boxes | all 612 boxes equal release 1.1's | same | the reference | `make final-floorplan` (`pin_positions`), `make lef-footprint` | met |
-| Keep-out | 20 x 20 um hole, 2 um halo, at 40% / 55% of the die; no cells, no M1 to M5 | hard blockage and M1 to M5 blockages centered at 88.646, 101.574 um; the abstract is open there on M1 to M5 | same | the same | `make final-floorplan`, `make handoff-check` | met |
-| Edges | cmd, cpl, pb west; ld, st east | pins on their edges | same | the same | `make final-floorplan` | met |
-| Layers | signals M1 to M7, M8 and M9 power | no signal above M7 | same | the same | sign-off `routing` | met |
-| Routing | no router marker | 0 violations; 625 checker markers on the routed database, each measured against the drawn metal and the rules, none a fault | same | 0 | sign-off `routing`, `make route-markers` | met |
-| DRC, LVS | kit deck clean; pins on their nets | DRC 0 judged markers; LVS by trace passes | same | the same | sign-off `drc`, `lvs` | met |
-| Static IR drop | 3% per rail, 3 mW per SRAM | 0.97% (6.8 mV), fed over the block's M9 pins | 0.89% (6.2 mV) | 0.93% | sign-off `ir` | met |
-| Sustained workload | at least 875 permille of peak | 998 permille; a backend fill beside blits of other attachments 993 | same | the same | sign-off `bench`, `goals` | met |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%) and 19 of 20 (95.0%) with the directed bench; 29 of 30 and 18 of 20 (90.0%) at a release, where an extra bench does not count | same | 29 of 30 and 18 of 20 | sign-off `mutants` | met |
-| Coverage | 90% of lines and branches | 99.83% of lines, 99.40% of branches | same | the same | sign-off `coverage`, in CI | met |
-| Equivalence, RTL proof, structure, crossings, gatesim | sign-off checks | pass on the final netlist | same | pass | sign-off | met |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS, 28 checks pass, 6 not applicable; also with `--release` | SIGNOFF PASS, the same | SIGNOFF PASS | runs r20 and r16 | met |
+| Target | Specification | Release 1.2 at 1.25 GHz (run r20) | Release 1.2 at 1.125 GHz (run r20) | Release 1.3, both grades (run r22) | Release 1.1 (run r16) | Source | Status |
+|---|---|---|---|---|---|---|---|
+| Power | at most 64 mW at the workload | 57.3 mW at TT: banks 30.2 mW, clock network 7.4, combinational 13.1, flops 6.7, leakage 1.1 | 54.1 mW: banks 29.7, clock network 6.7, combinational 11.8, flops 6.1, leakage 1.1 | 54.1 mW at 1.125 GHz, 57.3 mW at 1.25 GHz, as release 1.2 | 54.1 mW: banks 29.7, clock network 6.8, combinational 11.6, flops 6.1, leakage 1.1 | sign-off `power`, `goals` | met |
+| Core clock | 800 ps or 888.8 ps at SS (0.63 V, 100 C), setup 25 ps, hold 8 ps, hold also at FF | setup +5.3 ps at SS; hold +10.2 ps at SS, +7.8 ps at TT, +4.99 ps at FF, in both modes | setup +94.1 ps; hold the same | setup +94.1 ps at 888.8 ps, +5.3 ps at 800 ps; hold as release 1.2 | setup +28.7 ps (at 800 ps: -60.1); hold +15.7, +9.8, +4.45 ps | sign-off `slack`, 36 of 36 items | met |
+| SRAM clock | at least 45 ps ahead of the register mean at FF (R11) | 51.7 to 61.0 ps at FF, 75.4 to 94.9 ps at SS | same | as release 1.2 | 51.1 to 64.1 at FF, 78.0 to 106.1 at SS | `make clock-final`, extracted | met |
+| Bank clock gates | gate enabled in every cycle with `ce_in` high | assertion held in every bench run | gated clock pins toggle on 17.6% to 18.4% of clock edges in sign-off's power run | as release 1.2 | 17.6% to 18.4% | `blt_sram` assertion, `make gate-check-bad`, `make bank-clock-activity` | met |
+| Clock skew | registers on port paths within 5% of the period | 37.4 ps at SS (limit 40.0); all registers 67.8 ps at SS, 54.4 at FF | 37.4 ps (limit 44.4) | 37.4 ps at SS | 22.7 ps (limit 44.4); 49.0 and 36.2 | sign-off `clocks`, `make clock-final` | met |
+| Clock slew | 60 ps at a register clock pin at TT | 32.0 ps; 46.3 ps before routing | same | as release 1.2 (clock tree unchanged) | 31.3; 46.4 | sign-off `clocks`, `scripts/clock_slew.tcl` in the tree stage | met |
+| Clock tree | one buffer at `clk`, no dummy loads, fewer buffers | 1,311 cells (368 buffers, 943 ICGx4), `clk` 2.74 fF in the SS model | same | unchanged (`frozen`: clock_tree) | 1,331 cells (379 buffers, 952 ICGx4), 2.88 fF | `make clock-final`, hand-off model | met |
+| Insertion delay | within 10 ps of release 1.1's at SS and FF (drop-in) | register mean 350.4 ps at SS, 266.5 at TT, 218.6 at FF (-8.3 and -6.4 ps) | same | as release 1.2 | 358.7, 273.6, 225.0 | sign-off `clocks`, `make clock-final` | met |
+| Registered outputs | every output leaves a flop | 233 outputs from flops through buffers or inverters only, 2 tied low, 0 from other logic | same | as release 1.2 | 233 from flops, 2 tied low | `make output-drivers` | met |
+| Cells with no load | none, through any chain of cells | 0 in the final database (57,368 cells) | same | 0 in the ECO'd database | 0 | `make dangling-final` | met |
+| Electrical | Liberty's 320 ps slew | no pin over | same | no pin over | no pin over | sign-off `electrical`, 13 of 13 items | met |
+| Scan shift | 200 MHz, 16 chains | 16 chains of 525 or 526 flops (8,403 flops); flush, four-state reset and shift-mode timing of every scan input pass on the final netlist | same | the same chains; flush, four-state reset and shift timing pass on the ECO'd netlist | the same chains | `make scan-flush`, `make reset-x`, `make shift-timing` | met |
+| Size | about 50,000 cells, LANES 2 to 4 | 52,199 cells after synthesis at LANES = 2; 57,362 placed cells | same | 57,362 placed cells, none added, moved, resized or removed; the patched RTL synthesizes to 52,419 cells, for equivalence only | 52,199; 56,577 | sign-off `size`, `placement` | closed: LANES = 2 |
+| Vt | SLVT at most 32% of cells | 8.3% (4,771 SLVT, 50,242 LVT, 2,349 RVT) | same | as release 1.2 | 5.9% | `make final-vt` | met |
+| Outline | release 1.1's die and core (1.2:1) | die 221.616 x 184.680 um, core 217.296 x 178.200 um, 46.05% at floorplan, 49.9% final | same | as release 1.2 | the same outline, 49.7% final | `make final-floorplan`, `make lef-footprint`, sign-off `placement` | met |
+| Pins | release 1.1's pin boxes | all 612 boxes equal release 1.1's | same | as release 1.2; the LEF is the same file | the reference | `make final-floorplan` (`pin_positions`), `make lef-footprint` | met |
+| Keep-out | 20 x 20 um hole, 2 um halo, at 40% / 55% of the die; no cells, no M1 to M5 | hard blockage and M1 to M5 blockages centered at 88.646, 101.574 um; the abstract is open there on M1 to M5 | same | as release 1.2 | the same | `make final-floorplan`, `make handoff-check` | met |
+| Edges | cmd, cpl, pb west; ld, st east | pins on their edges | same | as release 1.2 | the same | `make final-floorplan` | met |
+| Layers | signals M1 to M7, M8 and M9 power | no signal above M7 | same | 8 nets routed again on M1 to M4; V4 and M5 to M9 unchanged (`frozen`) | the same | sign-off `routing` | met |
+| Metal-only ECO | release 1.3 on release 1.2's final database, no cell added or moved | not applicable | not applicable | 0 cells added, moved, resized or removed; 4 pins reconnected, 8 nets rerouted; masks M1 to M4 and V1 to V3 change | not applicable | sign-off `frozen` and `goals` | met |
+| Routing | no router marker | 0 violations; 625 checker markers on the routed database, each measured against the drawn metal and the rules, none a fault | same | 0 violations; 0 checker markers on the 8 rerouted nets | 0 | sign-off `routing`, `make route-markers` | met |
+| DRC, LVS | kit deck clean; pins on their nets | DRC 0 judged markers; LVS by trace passes | same | as release 1.2 | the same | sign-off `drc`, `lvs` | met |
+| Static IR drop | 3% per rail, 3 mW per SRAM | 0.97% (6.8 mV), fed over the block's M9 pins | 0.89% (6.2 mV) | 0.89% at 1.125 GHz, 0.97% at 1.25 GHz | 0.93% | sign-off `ir` | met |
+| Sustained workload | at least 875 permille of peak | 998 permille; a backend fill beside blits of other attachments 993 | same | 998 permille, 993 beside blits | the same | sign-off `bench`, `goals` | met |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%) and 19 of 20 (95.0%) with the directed bench; 29 of 30 and 18 of 20 (90.0%) at a release, where an extra bench does not count | same | on the patched RTL, 30 of 30 and 20 of 20 with both directed benches (release 1.2's RTL the same, run record b04); 29 of 30 (96.7%) and 18 of 20 (90.0%) at a release | 29 of 30 and 18 of 20 | sign-off `mutants` | met |
+| Coverage | 90% of lines and branches | 99.83% of lines, 99.40% of branches | same | 99.83% of lines and 99.40% of branches on the patched RTL by the main bench; 100% and 99.60% with the directed benches | the same | sign-off `coverage`, in CI | met |
+| Equivalence, RTL proof, structure, crossings, gatesim | sign-off checks | pass on the final netlist | same | pass against the patched RTL and its synthesis, with the patched bench | pass | sign-off | met |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS, 28 checks pass, 6 not applicable; also with `--release` | SIGNOFF PASS, the same | SIGNOFF PASS for `blt_eco` and `blt_eco_1250`, 29 checks each with `frozen`; `--release` passed, 30 checks | SIGNOFF PASS | runs r20 and r16 | met |
 
 ## RTL changes after the freeze
 
@@ -92,8 +114,25 @@ beat FIFO, counted in the store's reservation (P4). The reason is the sign-off
 power report of release 1.0, where the banks' clock energy was 24.3 mW.
 Release 1.2 changed no RTL: setup by pipeline stage at global route (run
 r17) showed that repair, SLVT by slack and the bank clock trim close 800 ps.
+Release 1.3 changes no file in `rtl/` either. Its one-line decoder change
+(`eco/blt_decoder.patch`, the reserved test on [39:16]) and the matching
+model and testbench changes are patches that `make eco-sources` applies to a
+copy in `build/eco`, and the layout gets the change by the ECO.
 
 ## Sign-off status
+
+Run r22 rebuilt release 1.2 in the working checkout with `make final
+handoff` (the flow files of commit 61e92b7), applied the ECO with `make
+eco-final` and ran sign-off of all four configurations with `--record`:
+SIGNOFF PASS for `blt` and `blt_1250` with run r20's figures, and for
+`blt_eco` and `blt_eco_1250` with 29 checks each, `frozen` among them (no
+cell added, moved, resized or removed, 8 nets rerouted, V4 and M5 to M9
+unchanged). The project's checks passed on both databases, and
+`make eco-cross` showed each bench failing on the other release's netlists
+in its errors run alone (run record e06). `signoff run --release` then
+passed for all four configurations with the configurations of commit
+eabed65: 29 checks for `blt` and `blt_1250`, and 30 for `blt_eco` and
+`blt_eco_1250`, `record` against this run's rows and `lock` among them.
 
 `make signoff SIGNOFF_FLAGS=--record` in a clean clone of commit a9556e6
 (run r20) rebuilt the design from its sources to GDS on 8 threads in about
@@ -138,13 +177,14 @@ or at or above the rule.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module a file, top `blt` |
 | `tb/` | the self-checking top-level testbench and its reference model |
-| `tests/bench/` | a directed testbench beside the main one (mutant 107 of run r16), which counts for coverage and mutants but not at a release |
+| `tests/bench/` | two directed testbenches beside the main one (mutant 107 of run r16, mutants 24 and 94), which count for coverage and mutants but not at a release |
+| `eco/` | release 1.3: the decoder, model and testbench changes as patches, and the ECO script on release 1.2's final database |
 | `model/` | the SRAM simulation model and the two Murphi ordering models |
 | `constraints/` | SDC for the functional and scan shift modes; the functional period is the variable `BLT_PERIOD_PS` |
 | `flow/` | Yosys and OpenROAD scripts, one a stage, their settings, and release 1.1's outline and pin boxes (`release_1_1_pins.tsv`) |
 | `scripts/` | the project's own checks (floorplan, outline and pins, scan, SLVT share, clock report, clock slew, scan flush, four-state reset, shift timing, hand-off views, abstract footprint, output drivers, cells with no load, bank clock activity, router markers), setup by pipeline stage, and the generators of the integration tables |
 | `tests/cases/` | bad inputs of the project's checks |
-| `signoff/` | the two sign-off configurations, their shared part and the specification's limits |
+| `signoff/` | the four sign-off configurations (release 1.2 and the ECO'd release 1.3, each in two grades), their shared part and the specification's limits |
 | `doc/` | specification, interface, design review, ordering models, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 
@@ -163,7 +203,7 @@ Makefile). A build made at another period must start again from synthesis.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the landing checks: lock, bench, coverage and mutants, the flow through placement, the early sign-off of both grades on the placed database, the floorplan, outline and pin, scan, SLVT, cells-with-no-load and registered-output checks, the bank gate assertion's late-enable case and the router marker measurement's bad input, each check with its bad input |
+| `bash .ci/run` | the landing checks: lock, bench, coverage and mutants, the patched bench of release 1.3 on the patched sources, the flow through placement, the early sign-off of both grades on the placed database, the floorplan, outline and pin, scan, SLVT, cells-with-no-load and registered-output checks, the bank gate assertion's late-enable case and the router marker measurement's bad input, each check with its bad input |
 | `make place` | synthesis to the placed database in `build/blt/` (about 4 minutes of stage time on 8 threads in run r20) |
 | `make bench` | the fifteen testbench runs on the RTL through `signoff` |
 | `make mutants` | the mutant runs |
@@ -183,7 +223,11 @@ Makefile). A build made at another period must start again from synthesis.
 | `make gate-check-bad` | the bench on a copy whose bank clock enables come a cycle late, which the bank gate assertion must stop |
 | `make bank-clock-activity` | each bank clock pin's toggle rate and the macros' clock power in sign-off's power run, with a `-bad` target |
 | `make route-markers`, `make route-markers-final` | the router checker's markers on the routed or the final database, held to the drawn metal with the cells' pins and obstructions (run records e03 and e05); fails on a marker that the metal breaks or that is not settled; `route-markers-bad` must see it fail |
-| `make signoff` | the whole design from its sources, sign-off of both grades with `SIGNOFF_FLAGS`, the project's checks, then `--release` for both grades (about 2 hours 26 minutes in run r20, outside CI); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make eco-sources`, `make eco-synth` | the patched copy of the sources in `build/eco`, and its synthesis in `build/blt_eco`, which sign-off's `equiv` compares with |
+| `make eco-final` | the ECO on `build/blt/6_final.odb` (`eco/context_field.tcl`, then the flow's route passes), then the final views and hand-off views in `build/blt_eco` (about 10 minutes in run r22) |
+| `make eco-checks` | the project's final checks on the ECO'd database |
+| `make eco-cross` | each bench at gate level on the other release's netlists; each must fail in its errors run alone, at its expected case |
+| `make signoff` | the whole design from its sources and the ECO, sign-off of `blt`, `blt_1250`, `blt_eco` and `blt_eco_1250` with `SIGNOFF_FLAGS`, the project's checks on both databases, then `--release` for all four (outside CI); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
 The test command is `bash .ci/run`.
 
@@ -205,10 +249,23 @@ following chains, and the three surviving mutants of release 1.1 analysed
 
 Open:
 
-- Mutants 24 and 94 still survive with the main testbench, and no input
-  sequence was found for them (run record b03). The directed bench in
-  `tests/bench` counts for coverage and mutants in a plain sign-off run, but
-  an extra bench does not count at a release.
+- Release 1.3 needs one `make signoff SIGNOFF_FLAGS=--record` from a clean
+  clone of one commit, which builds the base, applies the ECO and runs all
+  four sign-off configurations, the project's checks on both databases and
+  the four release runs. Run r22 ran those steps one at a time in the
+  working checkout, with the same files, and every one passed. The
+  one-command run takes about 3.5 hours on 8 threads and was not started.
+  `signoff/pending` holds no row, because no sign-off check fails.
+- Mutants 24 and 94 are caught by the directed bench `blt_grant_tb` (run
+  record b04), but an extra bench does not count at a release, where the
+  main testbench alone leaves them as survivors (96.7% and 90.0%, above the
+  85% and 70% bars). The bench reaches its conditions by cycle placement
+  found with a probe copy, and a timing change in the arbiter or sequencer
+  could move them out of reach.
+- The ECO script covers the metal-only case. The fallback with new cells
+  (fillers removed and placed again near the decoder) is not scripted: the
+  script stops if a load of bits [43:40] is anything but the zero test, the
+  check or a capture.
 - At 800 ps the worst setup path is a port path, `st_ready` into the store
   head's clock gate enable, at +5.3 ps, and the port register skew is
   37.4 ps against the 40 ps that 5% of 800 ps allows. A later change that
@@ -218,5 +275,5 @@ Open:
 - `cpl_ready` reaches the token FIFO's 14-bit data select, and `pb_valid` and
   `cmd_valid` reach their FIFOs' data through 10 and 7 cells. These were
   within timing at sign-off in run r20 at 800 ps and were left as they are.
-- The directed testbench repeats the main testbench's port declarations,
+- The directed testbenches repeat the main testbench's port declarations,
   since the locked bench cannot be shared.
