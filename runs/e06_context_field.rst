@@ -320,6 +320,13 @@ What failed or went unchecked
 - ``make route-markers-final`` was not run on the ECO'd database. The ECO's
   own check ran the router's checker on the tiles that the eight nets touch,
   and sign-off's ``routing`` and ``drc`` checks passed.
+- After the release runs the two directed benches were given one shared
+  include (``tests/bench/blt_directed_harness.svh``) for their ports, memory
+  model, monitor and packet functions, which they had repeated. Sign-off's
+  coverage and mutants checks ran them again on commit 2f3515e: in CI on
+  release 1.2's RTL and by hand for ``blt_eco`` on the patched sources, each
+  giving 100% of lines, 99.60% of branches and 30 of 30 and 20 of 20
+  mutants. The four release runs above used the benches before that change.
 - The fallback with new cells (E4) is not scripted and was not needed.
 - Sign-off's ``frozen`` compares with release 1.2 as this run rebuilt it, in
   ``build/blt``, not with a kept copy of run r20's database.
