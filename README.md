@@ -245,7 +245,12 @@ pipeline stage at global route (run r17) and on the final database, the
 corner marker on `net3592` settled as the net's own metal (run record e05)
 with `make route-markers` a pass or fail check, the cell-with-no-load check
 following chains, and the three surviving mutants of release 1.1 analysed
-(run record b03; a directed bench catches mutant 107).
+(run record b03; a directed bench catches mutant 107). For release 1.3: the
+review's cases E1 to E5 with their tests or runs, the metal-only ECO held by
+`frozen` to no cell changed, SIGNOFF PASS and `--release` for all four
+configurations with the project's checks on both databases (run r22), the
+cross runs of both benches, and mutants 24 and 94 caught by a directed bench
+(run record b04).
 
 Open:
 
@@ -275,5 +280,5 @@ Open:
 - `cpl_ready` reaches the token FIFO's 14-bit data select, and `pb_valid` and
   `cmd_valid` reach their FIFOs' data through 10 and 7 cells. These were
   within timing at sign-off in run r20 at 800 ps and were left as they are.
-- The directed testbenches repeat the main testbench's port declarations,
-  since the locked bench cannot be shared.
+- The directed testbenches' shared harness repeats the main testbench's
+  port declarations, since the locked bench cannot be shared.
