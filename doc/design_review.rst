@@ -518,5 +518,5 @@ and the sign-off run. Their results are kept with the runs.
      - ``blt_grant_tb +test=claim`` fails on mutant 24 and ``+test=window``
        on mutant 94 (run record b04); sign-off ``mutants`` with the extra
        benches caught 30 of 30 and 20 of 20 in control on release 1.2's RTL
-       (run r22). At a release only the main bench counts, which still
+       (runs r22 and r23). At a release only the main bench counts, which still
        leaves 24 and 94 as survivors there (96.7% and 90.0%)

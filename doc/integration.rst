@@ -104,12 +104,13 @@ the same file) are unchanged. The timing models, netlist and SPEF are new
 files, and the core should be re-timed with them, but the changed nets lie
 inside the decoder, far from every port.
 
-Sign-off of run r22 gave the ECO'd layout the figures of release 1.2 in both
-grades: setup +94.1 ps at 888.8 ps and +5.3 ps at 800 ps, hold +4.99 ps at
-FF, 54.1 and 57.3 mW at the workload, 0.89% and 0.97% static IR drop, and a
-port register skew of 37.4 ps. The clock tree, insertion delay, bank clock
-offsets and scan chains are those of release 1.2. ``make eco-final`` writes
-release 1.3's views into ``build/blt_eco/handoff`` under the same names.
+Sign-off of runs r22 and r23 gave the ECO'd layout the figures of release 1.2
+in both grades: setup +94.1 ps at 888.8 ps and +5.3 ps at 800 ps, hold +4.99
+ps at FF, 54.1 and 57.3 mW at the workload, 0.89% and 0.97% static IR drop,
+and a port register skew of 37.4 ps. The clock tree, insertion delay, bank
+clock offsets and scan chains are those of release 1.2. ``make eco-final``
+writes release 1.3's views into ``build/blt_eco/handoff`` under the same
+names.
 
 Views
 -----

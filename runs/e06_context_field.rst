@@ -302,12 +302,14 @@ What failed or went unchecked
   followed, two at a time, with the configurations of commit eabed65 (the
   directed bench for mutants 24 and 94 added): SIGNOFF PASS, 29 checks for
   ``blt`` and ``blt_1250`` and 30 for ``blt_eco`` and ``blt_eco_1250``.
+  Run r23 (:doc:`r23_release_1_3`) then ran ``make signoff`` in a clean
+  clone of commit be721f1, and every step passed.
 - ``make signoff`` now runs the four configurations, the project's checks on
-  both databases and the four release runs. It has not been run as a whole
-  in this form. A first version ran the checks beside the sign-off runs,
-  which reading it showed to be wrong, because the shift timing and bank
-  clock activity checks read a finished run's folder, and the checks now
-  follow the four runs.
+  both databases and the four release runs. It was not run as a whole in
+  this form in run r22, and run r23 ran it whole. A first version ran the
+  checks beside the sign-off runs, which reading it showed to be wrong,
+  because the shift timing and bank clock activity checks read a finished
+  run's folder, and the checks now follow the four runs.
 - The first ``make eco-checks`` called the checks without ``ECO=0`` and
   ``-o``, so make began to rebuild the flow in ``build/blt_eco`` from the
   floorplan. It was stopped at the clock tree, before any file of the ECO's
@@ -319,7 +321,9 @@ What failed or went unchecked
   cell count. This run's hashes are given above.
 - ``make route-markers-final`` was not run on the ECO'd database. The ECO's
   own check ran the router's checker on the tiles that the eight nets touch,
-  and sign-off's ``routing`` and ``drc`` checks passed.
+  and sign-off's ``routing`` and ``drc`` checks passed. Run r23 ran it on
+  both final databases: 616 markers on the base and 612 on the ECO'd
+  database, each a PASS.
 - After the release runs the two directed benches were given one shared
   include (``tests/bench/blt_directed_harness.svh``) for their ports, memory
   model, monitor and packet functions, which they had repeated. Sign-off's

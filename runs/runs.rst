@@ -331,3 +331,14 @@ from synthesis, without the eight SRAMs (11,007 um2 by their Liberty).
      - +4.99 ps at FF (sign-off)
      - 0
      - 0 router markers on the 8 rerouted nets, 0 judged DRC markers
+   * - :doc:`r23_release_1_3`
+     - be721f1
+     - 2
+     - ``make signoff`` in a clean clone: release 1.2 rebuilt (the same netlist) and the context field ECO, SIGNOFF PASS for ``blt``, ``blt_1250``, ``blt_eco`` and ``blt_eco_1250``; every project check passed on both databases; release runs passed (release 1.3)
+     - 52,199 (52,419 for the patched RTL, for equivalence only)
+     - 6,595
+     - +5.3 at 800 ps, +94.1 at 888.8 ps (sign-off, SS), the same before and after the ECO
+     - 0.0
+     - +4.99 ps at FF (sign-off)
+     - 0
+     - 0 router markers, 0 judged DRC markers; 612 checker markers on the ECO'd final database, none a fault

@@ -16,16 +16,16 @@ packets). The RTL stays at release 1.2, and the change is a metal-only ECO
 on release 1.2's final database (`eco/`, run record e06). Four input pins of
 one AND4 of the decoder's zero test moved to other nets of the test, eight
 nets were routed again on M1 to M4, and no cell was added, moved, resized or
-removed. In run r22 (commit 61e92b7 for the flow, the ECO and the
-configurations) sign-off gave SIGNOFF PASS for the ECO'd database as
-`signoff/blt_eco.toml` (888.8 ps) and `signoff/blt_eco_1250.toml`
-(800 ps), with its `frozen` table held to release 1.2's rebuilt database, and
-for release 1.2 as rebuilt (`blt` and `blt_1250`), with run r20's figures.
-Release 1.3 is **not yet declared signed off**: every sign-off check and
-project check passed, and `signoff run --release` passed for all four
-configurations (29 checks for `blt` and `blt_1250`, 30 with `frozen` for
-`blt_eco` and `blt_eco_1250`, `record` and `lock` among them), but the one `make signoff` from a clean clone
-of one commit that a release needs has not been run for it (see Open).
+removed. Release 1.3 is commit be721f1 and run r23, and it is **signed off**
+in both grades: `make signoff SIGNOFF_FLAGS=--record` in a clean clone of
+that commit rebuilt release 1.2, applied the ECO and gave SIGNOFF PASS for
+the ECO'd database as `signoff/blt_eco_1250.toml` (800 ps, +5.3 ps of setup,
+57.3 mW at 1.25 GHz) and `signoff/blt_eco.toml` (888.8 ps, +94.1 ps,
+54.1 mW at 1.125 GHz), 29 checks each with `frozen` held to the rebuilt
+release 1.2 database, and for release 1.2 as rebuilt (`blt` and
+`blt_1250`) with run r20's figures. Every project check passed on both
+databases, and `signoff run --release` passed for all four configurations
+(run record r23).
 
 Release 1.2 is commit a9556e6 and run r20, and it is **signed off** in both
 grades: `make signoff SIGNOFF_FLAGS=--record` in a clean clone of that commit
@@ -45,10 +45,10 @@ Release 1.1 was commit 37bcfd9 and run r16, signed off at 888.8 ps at
 54.1 mW with bank clock gates, registered outputs and a clock tree of 1,331
 cells. Release 1.0 was commit e46b9b4 and run r13, signed off at 79.9 mW.
 
-![Routed blt, run r20](runs/images/final_r20.png)
+![Routed blt, release 1.3, run r23](runs/images/final_r23_eco.png)
 
-Final routed database of run r20 (built in a clean clone, commit a9556e6):
-the eight banks in two mirrored double columns on the west and east edges,
+Final database of release 1.3 from run r23 (built in a clean clone, commit
+be721f1), which looks the same as release 1.2's at this scale: the eight banks in two mirrored double columns on the west and east edges,
 the logic between them, and the monitor keep-out at 40% of the die's width
 and 55% of its height, which only signals on M6 and M7 and the supply grid
 above M5 cross.
@@ -57,15 +57,14 @@ above M5 cross.
 
 Figures for release 1.2 come from run r20, `make signoff
 SIGNOFF_FLAGS=--record` in a clean clone of commit a9556e6 (run record r20),
-those for release 1.3 from run r22 (the ECO on release 1.2 rebuilt, with
-the flow and configurations of commit 61e92b7, the directed benches and the
-release runs of commit eabed65; run record e06), and those for release 1.1
+those for release 1.3 from run r23, the same command in a clean clone of
+commit be721f1 (run records r23 and e06), and those for release 1.1
 from run r16 (commit 37bcfd9). Sign-off extracts its own parasitics, and its
 figures are recorded in `runs/signoff.csv` under the names `blt_1250` and
 `blt`, and `blt_eco_1250` and `blt_eco` for release 1.3. Where a figure does not depend on the period, the
 1.125 GHz column says "same".
 
-| Target | Specification | Release 1.2 at 1.25 GHz (run r20) | Release 1.2 at 1.125 GHz (run r20) | Release 1.3, both grades (run r22) | Release 1.1 (run r16) | Source | Status |
+| Target | Specification | Release 1.2 at 1.25 GHz (run r20) | Release 1.2 at 1.125 GHz (run r20) | Release 1.3, both grades (run r23) | Release 1.1 (run r16) | Source | Status |
 |---|---|---|---|---|---|---|---|
 | Power | at most 64 mW at the workload | 57.3 mW at TT: banks 30.2 mW, clock network 7.4, combinational 13.1, flops 6.7, leakage 1.1 | 54.1 mW: banks 29.7, clock network 6.7, combinational 11.8, flops 6.1, leakage 1.1 | 54.1 mW at 1.125 GHz, 57.3 mW at 1.25 GHz, as release 1.2 | 54.1 mW: banks 29.7, clock network 6.8, combinational 11.6, flops 6.1, leakage 1.1 | sign-off `power`, `goals` | met |
 | Core clock | 800 ps or 888.8 ps at SS (0.63 V, 100 C), setup 25 ps, hold 8 ps, hold also at FF | setup +5.3 ps at SS; hold +10.2 ps at SS, +7.8 ps at TT, +4.99 ps at FF, in both modes | setup +94.1 ps; hold the same | setup +94.1 ps at 888.8 ps, +5.3 ps at 800 ps; hold as release 1.2 | setup +28.7 ps (at 800 ps: -60.1); hold +15.7, +9.8, +4.45 ps | sign-off `slack`, 36 of 36 items | met |
@@ -87,14 +86,14 @@ figures are recorded in `runs/signoff.csv` under the names `blt_1250` and
 | Edges | cmd, cpl, pb west; ld, st east | pins on their edges | same | as release 1.2 | the same | `make final-floorplan` | met |
 | Layers | signals M1 to M7, M8 and M9 power | no signal above M7 | same | 8 nets routed again on M1 to M4; V4 and M5 to M9 unchanged (`frozen`) | the same | sign-off `routing` | met |
 | Metal-only ECO | release 1.3 on release 1.2's final database, no cell added or moved | not applicable | not applicable | 0 cells added, moved, resized or removed; 4 pins reconnected, 8 nets rerouted; masks M1 to M4 and V1 to V3 change | not applicable | sign-off `frozen` and `goals` | met |
-| Routing | no router marker | 0 violations; 625 checker markers on the routed database, each measured against the drawn metal and the rules, none a fault | same | 0 violations; 0 checker markers on the 8 rerouted nets | 0 | sign-off `routing`, `make route-markers` | met |
+| Routing | no router marker | 0 violations; 625 checker markers on the routed database, each measured against the drawn metal and the rules, none a fault | same | 0 violations; 612 checker markers on the final database (616 on release 1.2's), none a fault, and none on the 8 rerouted nets | 0 | sign-off `routing`, `make route-markers`, `make route-markers-final` | met |
 | DRC, LVS | kit deck clean; pins on their nets | DRC 0 judged markers; LVS by trace passes | same | as release 1.2 | the same | sign-off `drc`, `lvs` | met |
 | Static IR drop | 3% per rail, 3 mW per SRAM | 0.97% (6.8 mV), fed over the block's M9 pins | 0.89% (6.2 mV) | 0.89% at 1.125 GHz, 0.97% at 1.25 GHz | 0.93% | sign-off `ir` | met |
 | Sustained workload | at least 875 permille of peak | 998 permille; a backend fill beside blits of other attachments 993 | same | 998 permille, 993 beside blits | the same | sign-off `bench`, `goals` | met |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%) and 19 of 20 (95.0%) with the directed bench; 29 of 30 and 18 of 20 (90.0%) at a release, where an extra bench does not count | same | on the patched RTL, 30 of 30 and 20 of 20 with both directed benches (release 1.2's RTL the same, run record b04); 29 of 30 (96.7%) and 18 of 20 (90.0%) at a release | 29 of 30 and 18 of 20 | sign-off `mutants` | met |
 | Coverage | 90% of lines and branches | 99.83% of lines, 99.40% of branches | same | 99.83% of lines and 99.40% of branches on the patched RTL by the main bench; 100% and 99.60% with the directed benches | the same | sign-off `coverage`, in CI | met |
 | Equivalence, RTL proof, structure, crossings, gatesim | sign-off checks | pass on the final netlist | same | pass against the patched RTL and its synthesis, with the patched bench | pass | sign-off | met |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS, 28 checks pass, 6 not applicable; also with `--release` | SIGNOFF PASS, the same | SIGNOFF PASS for `blt_eco` and `blt_eco_1250`, 29 checks each with `frozen`; `--release` passed, 30 checks | SIGNOFF PASS | runs r20 and r16 | met |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS, 28 checks pass, 6 not applicable; also with `--release` | SIGNOFF PASS, the same | SIGNOFF PASS for `blt_eco` and `blt_eco_1250`, 29 checks each with `frozen`; `--release` passed, 30 checks | SIGNOFF PASS | runs r23, r20 and r16 | met |
 
 ## RTL changes after the freeze
 
@@ -120,6 +119,20 @@ model and testbench changes are patches that `make eco-sources` applies to a
 copy in `build/eco`, and the layout gets the change by the ECO.
 
 ## Sign-off status
+
+`make signoff SIGNOFF_FLAGS=--record` in a clean clone of commit be721f1
+(run r23) rebuilt release 1.2 on 8 threads in 87 minutes of stage time, to
+the same final netlist as runs r20 to r22, applied the ECO in 8 minutes and
+ran sign-off of all four configurations on the two databases: SIGNOFF PASS
+for `blt` and `blt_1250` with 28 checks and for `blt_eco` and
+`blt_eco_1250` with 29, `frozen` among them (no cell added, moved, resized
+or removed, 8 nets rerouted, V4 and M5 to M9 unchanged). The rows it wrote
+to `runs/signoff.csv` equal run r22's. The project's checks passed on both
+databases, each bad input failing as it must, and the four release runs
+gave SIGNOFF PASS, 29 checks for `blt` and `blt_1250` and 30 for `blt_eco`
+and `blt_eco_1250`. On the same build, `make eco-cross` and `make
+route-markers-final` on both final databases passed as well (run record
+r23).
 
 Run r22 rebuilt release 1.2 in the working checkout with `make final
 handoff` (the flow files of commit 61e92b7), applied the ECO with `make
@@ -227,7 +240,7 @@ Makefile). A build made at another period must start again from synthesis.
 | `make eco-final` | the ECO on `build/blt/6_final.odb` (`eco/context_field.tcl`, then the flow's route passes), then the final views and hand-off views in `build/blt_eco` (about 10 minutes in run r22) |
 | `make eco-checks` | the project's final checks on the ECO'd database |
 | `make eco-cross` | each bench at gate level on the other release's netlists; each must fail in its errors run alone, at its expected case |
-| `make signoff` | the whole design from its sources and the ECO, sign-off of `blt`, `blt_1250`, `blt_eco` and `blt_eco_1250` with `SIGNOFF_FLAGS`, the project's checks on both databases, then `--release` for all four (outside CI); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the whole design from its sources and the ECO, sign-off of `blt`, `blt_1250`, `blt_eco` and `blt_eco_1250` with `SIGNOFF_FLAGS`, the project's checks on both databases, then `--release` for all four (outside CI; 4 hours 23 minutes on 8 threads in run r23); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 
 The test command is `bash .ci/run`.
 
@@ -248,19 +261,15 @@ following chains, and the three surviving mutants of release 1.1 analysed
 (run record b03; a directed bench catches mutant 107). For release 1.3: the
 review's cases E1 to E5 with their tests or runs, the metal-only ECO held by
 `frozen` to no cell changed, SIGNOFF PASS and `--release` for all four
-configurations with the project's checks on both databases (run r22), the
-cross runs of both benches, and mutants 24 and 94 caught by a directed bench
-(run record b04).
+configurations with the project's checks on both databases from one `make
+signoff` in a clean clone of one commit (run r23), the cross runs of both
+benches, the router markers of the ECO'd final database, and mutants 24 and
+94 caught by a directed bench (run record b04).
 
 Open:
 
-- Release 1.3 needs one `make signoff SIGNOFF_FLAGS=--record` from a clean
-  clone of one commit, which builds the base, applies the ECO and runs all
-  four sign-off configurations, the project's checks on both databases and
-  the four release runs. Run r22 ran those steps one at a time in the
-  working checkout, with the same files, and every one passed. The
-  one-command run takes about 3.5 hours on 8 threads and was not started.
-  `signoff/pending` holds no row, because no sign-off check fails.
+- `make signoff` does not run `make eco-cross` or `make
+  route-markers-final`. In run r23 they ran by hand on the run's databases.
 - Mutants 24 and 94 are caught by the directed bench `blt_grant_tb` (run
   record b04), but an extra bench does not count at a release, where the
   main testbench alone leaves them as survivors (96.7% and 90.0%, above the
@@ -281,4 +290,6 @@ Open:
   `cmd_valid` reach their FIFOs' data through 10 and 7 cells. These were
   within timing at sign-off in run r20 at 800 ps and were left as they are.
 - The directed testbenches' shared harness repeats the main testbench's
-  port declarations, since the locked bench cannot be shared.
+  port declarations, since the locked bench cannot be shared. The two
+  directed benches also still repeat their monitor block and command
+  helpers (about 50 lines), which the shared include does not hold.
