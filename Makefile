@@ -335,6 +335,12 @@ bench:
 mutants:
 	signoff run signoff/blt.toml --only mutants -j 6 --out build/signoff_mutants
 
+# Blit rate of independent blits at two and four lanes, outside sign-off
+.PHONY: rate-bench
+rate-bench:
+	scripts/rate_bench.sh 2 build/rate_bench/lanes2
+	scripts/rate_bench.sh 4 build/rate_bench/lanes4
+
 # The bank clock gate assertion must stop the bench when the gate's enable
 # comes a cycle late. The copy gets a second register on bank_clock_enable
 # and the target passes only if the workload run fails on that assertion.
@@ -391,35 +397,28 @@ bank-clock-activity-bad:
 	@grep "^FAIL" $(FLOW_DIR)/activity_bad.log
 	@echo "bank_clock_activity rejected the missing clock pin, as it must"
 
-# Release 1.2's rebuilt database is judged by blt (888.8 ps) and blt_1250
-# (800 ps), and the ECO'd database of release 1.3 by blt_eco and blt_eco_1250.
-# The four runs go one after the other, since each renews its own rows of
-# runs/signoff.csv with --record. The project's checks follow, those of the
-# two databases side by side, because the shift timing and bank clock
-# activity read a run's folder. The release runs come last, two at a time,
-# since they record nothing.
+# The one layout is judged by blt (888.8 ps) and blt_1250 (800 ps). The two
+# runs go one after the other, since each renews its own rows of
+# runs/signoff.csv with --record. The project's checks follow, and the
+# release runs come last, side by side, since they record nothing.
 SIGNOFF_RELEASE_OUT ?= build/signoff_release
-SIGNOFF_NAMES = blt blt_1250 blt_eco blt_eco_1250
+SIGNOFF_NAMES = blt blt_1250
 .PHONY: signoff final-floorplan final-vt
-signoff: final handoff eco-final
+signoff: final handoff
 	@status=0; \
 	for name in $(SIGNOFF_NAMES); do \
 	  signoff run signoff/$$name.toml -j 8 --out build/signoff/$$name $(SIGNOFF_FLAGS) \
 	    || { echo "make signoff: sign-off of $$name FAILED"; status=1; }; \
 	done; \
-	( failed=0; for check in $(FINAL_CHECKS); do \
-	    $(MAKE) -s $$check || { echo "make signoff: $$check FAILED"; failed=1; }; \
-	  done; exit $$failed ) & base_checks=$$!; \
-	$(MAKE) -s eco-checks || status=1; \
-	wait $$base_checks || status=1; \
-	mkdir -p $(SIGNOFF_RELEASE_OUT); \
-	for pair in "blt blt_1250" "blt_eco blt_eco_1250"; do \
-	  jobs=""; \
-	  for name in $$pair; do \
-	    signoff run signoff/$$name.toml --release -j 7 --out $(SIGNOFF_RELEASE_OUT)/$$name > $(SIGNOFF_RELEASE_OUT)/$$name.log 2>&1 & jobs="$$jobs $$!"; \
-	  done; \
-	  for job in $$jobs; do wait $$job || { echo "make signoff: a release run of $$pair FAILED"; status=1; }; done; \
+	for check in $(FINAL_CHECKS); do \
+	  $(MAKE) -s $$check || { echo "make signoff: $$check FAILED"; status=1; }; \
 	done; \
+	mkdir -p $(SIGNOFF_RELEASE_OUT); \
+	jobs=""; \
+	for name in $(SIGNOFF_NAMES); do \
+	  signoff run signoff/$$name.toml --release -j 7 --out $(SIGNOFF_RELEASE_OUT)/$$name > $(SIGNOFF_RELEASE_OUT)/$$name.log 2>&1 & jobs="$$jobs $$!"; \
+	done; \
+	for job in $$jobs; do wait $$job || { echo "make signoff: a release run FAILED"; status=1; }; done; \
 	for name in $(SIGNOFF_NAMES); do tail -n 1 $(SIGNOFF_RELEASE_OUT)/$$name.log; done; \
 	exit $$status
 
@@ -700,103 +699,6 @@ keepout-table: $(FLOW_DIR)/6_final.odb scripts/keepout_report.tcl scripts/layout
 	RUN=$(RUN) $(OPENROAD) scripts/keepout_report.tcl -log $(FLOW_DIR)/keepout_report.log
 
 # ---------------------------------------------------------------------------
-# Release 1.3: the command context field, an ECO on release 1.2
-#
-# The RTL stays at release 1.2. The decoder, model and testbench changes are
-# patches in eco/, applied to a copy under build/eco, whose synthesis is what
-# sign-off's equiv proves the ECO'd netlist against. eco/context_field.tcl
-# reconnects the reserved-zero test on release 1.2's final database, the
-# flow's route passes route the touched nets alone, and final and handoff then
-# write the views from the ECO'd database in build/blt_eco.
-# ---------------------------------------------------------------------------
-
-ECO_DIR = build/blt_eco
-ECO_SOURCES = build/eco
-ECO_BASE ?= $(FLOW_DIR)/6_final.odb
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_SIGNOFF_OUT ?= build/signoff/blt_eco
-ECO_FLOW = FLOW_DIR=$(ECO_DIR) DESIGN_JSON=$(ECO_SOURCES)/design.json ECO=0 -o $(ECO_DIR)/5_2_route.odb
-
-# Paths in the copy's design.json point into the copy
-ECO_JSON_PATHS = import json, sys; \
-  prefix = sys.argv[2] + "/"; \
-  design = json.load(open(sys.argv[1])); \
-  moved = lambda path: prefix + path if path.startswith(("rtl/", "tb/")) else path; \
-  design["files"] = [moved(path) for path in design["files"]]; \
-  design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]; \
-  design["model"] = moved(design["model"]); \
-  json.dump(design, open(sys.argv[1], "w"), indent=2)
-
-$(ECO_SOURCES)/design.json: design.json $(wildcard rtl/*.sv tb/*.sv) $(ECO_PATCHES)
-	@rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
-	@cp -r rtl tb design.json $(ECO_SOURCES)/
-	@for patch in $(ECO_PATCHES); do \
-	  patch -s -p1 -d $(ECO_SOURCES) < $$patch || { echo "eco: $$patch does not apply"; rm -f $@; exit 1; }; \
-	done
-	@python3 -c '$(ECO_JSON_PATHS)' $@ $(ECO_SOURCES)
-
-.PHONY: eco-sources eco-synth eco-final eco-checks eco-cross
-eco-sources: $(ECO_SOURCES)/design.json
-
-eco-synth: $(ECO_SOURCES)/design.json
-	$(MAKE) FLOW_DIR=$(ECO_DIR) DESIGN_JSON=$< $(ECO_DIR)/synth.v
-
-# The ECO's stages, read only when the ECO's folder is not the flow's own
-ifneq ($(FLOW_DIR),$(ECO_DIR))
-# The ECO's stages write their logs into its own folder
-$(ECO_DIR)/%.odb: private FLOW_DIR = $(ECO_DIR)
-
-$(ECO_DIR)/6_1_context_field.odb: $(ECO_BASE) eco/context_field.tcl
-	$(call backend_stage,eco/context_field.tcl,context_field,ECO_BASE=$< ECO_OUTPUT=$@)
-
-$(eval $(call eco_pass,1,$(ECO_DIR)/6_1_context_field.odb,$(ECO_DIR)/6_3_context_check_1.odb,1,$(ECO_DIR)/6_2_context,context))
-$(eval $(call eco_pass,2,$(ECO_DIR)/6_3_context_check_1.odb,$(ECO_DIR)/6_3_context_check_2.odb,1,$(ECO_DIR)/6_2_context,context))
-$(eval $(call eco_pass,3,$(ECO_DIR)/6_3_context_check_2.odb,$(ECO_DIR)/6_3_context.odb,0,$(ECO_DIR)/6_2_context,context))
-
-# The ECO'd database takes the place of the fill stage's output, so that the
-# final stage, the hand-off views and the project's checks are the base's own
-# targets, run in the ECO's folder (ECO_FLOW). The routed database before it
-# is not in that folder, and -o keeps make from building the flow there.
-$(ECO_DIR)/5_4_fill.odb: $(ECO_DIR)/6_3_context.odb
-	ln -f $< $@
-
-# The ECO keeps the base's floorplan and scan chains, which the floorplan
-# check and the scan flush read from the ECO's folder
-$(ECO_DIR)/scan_chains.csv: $(FLOW_DIR)/6_final.odb
-	cp $(FLOW_DIR)/scan_chains.csv $@
-
-$(ECO_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/2_1_floorplan.odb
-	ln -f $< $@
-endif
-
-eco-final: eco-synth $(ECO_DIR)/5_4_fill.odb $(ECO_DIR)/scan_chains.csv $(ECO_DIR)/2_1_floorplan.odb
-	$(MAKE) $(ECO_FLOW) final handoff
-
-# The project's final checks on the ECO'd database. The two bad-input cases
-# that read the placed database or an RTL copy are the base's alone.
-ECO_CHECKS = $(filter-out dangling-bad gate-check-bad,$(FINAL_CHECKS))
-eco-checks:
-	@status=0; \
-	for check in $(ECO_CHECKS); do \
-	  $(MAKE) -s $(ECO_FLOW) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) $$check \
-	    || { echo "make eco-checks: $$check FAILED"; status=1; }; \
-	done; \
-	exit $$status
-
-# Each bench on the other release's netlist must fail in its errors run
-# alone: the locked bench at the bit-43 case on the ECO'd netlist, and the
-# patched bench at a context case on release 1.2's netlist
-CROSS_LOCKED_ERROR = store to tile 00000000 with no STORE outstanding
-CROSS_PATCHED_ERROR = token 00b1 \(tag 00b status 1\)
-eco-cross:
-	@rm -rf build/signoff/cross_locked build/signoff/cross_patched
-	-signoff run signoff/blt.toml --only gatesim -D flow=$(ECO_DIR) -j 8 --out build/signoff/cross_locked
-	-signoff run signoff/blt_eco.toml --only gatesim -D flow=$(FLOW_DIR) -j 8 --out build/signoff/cross_patched
-	python3 scripts/eco_cross.py build/signoff/cross_locked "$(CROSS_LOCKED_ERROR)" build/signoff/cross_patched "$(CROSS_PATCHED_ERROR)"
-	@if python3 scripts/eco_cross.py build/signoff/cross_locked "$(CROSS_PATCHED_ERROR)" > build/signoff/cross_bad.log; then \
-	  echo "eco_cross accepted the locked bench failing at the patched bench's case"; exit 1; fi
-	@echo "eco_cross rejected the swapped first errors, as it must"
-
 # Gate-level checks: scan flush and four-state reset
 #
 # Both simulate a netlist with the kit's cell models in Icarus, outside CI.

@@ -204,7 +204,8 @@ Command packets
 ---------------
 
 A packet is a header beat and the payload beats that its opcode defines, with
-``cmd_last`` on the final beat and on no other.
+``cmd_last`` on the final beat and on no other. Payload bits outside the
+listed fields are ignored.
 
 .. list-table:: Header beat
    :header-rows: 1
@@ -435,8 +436,8 @@ blit is accepted, so every later command already sees the new location.
 
 A BLIT returns BAD_ARGUMENT and does nothing if ``du`` or ``dv`` lies outside
 1024 to 4096 (magnification 1x to 4x), ``x0 > x1`` or ``y0 > y1``, an
-attachment is not below ``A``, or a lookback of a ring source is not below
-``R``.
+attachment is not below ``A`` (the source field only without a ring source),
+or a lookback of a ring source is not below ``R``.
 
 Tokens
 ------
@@ -466,8 +467,12 @@ command order. ``cpl_token`` is ``{tag, status}``. The status codes are 0 to
 
 A command completes when its effect is final: a LOAD when its last beat is in
 tile memory, a STORE when its last beat has been transferred, a BLIT when its
-last write is in tile memory, a CONFIG when applied, and a FENCE at once. The
-token is sent after completion and after every earlier token.
+last write is in tile memory, a CONFIG when applied, and a FENCE or a packet
+that returns an error status at once. The token is sent after completion and
+after every earlier token. With ``cpl_ready`` high, a token leaves within 8
+cycles of its command's completion, once every earlier token has left. The
+block stops taking packets while its tokens cannot leave, so ``cpl_ready``
+must not wait for ``cmd_ready``.
 
 Ordering
 --------
@@ -530,20 +535,40 @@ so a stream of dropped writes holds load beats back no longer.
 Load and store ports
 --------------------
 
-The block keeps one load request outstanding, and sends the requests in the
-order in which their LOADs start (see Ordering). Beats return in request order,
-rows ascending and words ascending within a row, one beat a word, with the
-request's tag and ``ld_last`` on the final beat. Tags 0 to 6 are used in turn.
-After every reset, the first request has tag 7 (the flush tag), tile 0, row 0
-and word 0. Until the flush request's last beat arrives, every beat is
-accepted and dropped, and after it a beat whose tag is not that of the
-outstanding request is dropped as well. Beats of a request cut by the reset
-therefore never reach tile memory.
+Between resets the block keeps one load request outstanding, and sends the
+requests in the order in which their LOADs start (see Ordering). Beats return
+in request order, rows ascending and words ascending within a row, one beat a
+word, with the request's tag and ``ld_last`` on the final beat. Every LOAD's
+request has tag 0. Apart from the flush request, the next request is sent only
+after the previous request's last beat has been transferred.
 
-When no other command or pixel backend write is in progress, a STORE sends a
-beat in every cycle in which ``st_ready`` is high, from its first beat to its
-last, a LOAD takes a beat in every cycle in which ``ld_valid`` is high, and the
-pixel backend port takes a write every cycle.
+After every reset, the first request is the flush request for one beat (tile
+0, rows 0, words 0) with a flush tag from 1 to 7. Each flush request offered
+carries the tag after that of the previous flush request offered (1 after 7),
+whether or not that one was accepted. A reset that ends before its flush
+request is offered leaves the tag as it was. The flush tag is kept across
+resets and not set by them, so the first flush after power-up may carry any of
+1 to 7. No LOAD's request is sent, and every beat is dropped, until the beat
+with the block's own flush tag and ``ld_last`` arrives. After it, a beat is
+written into tile memory only if a LOAD's request is outstanding and the
+beat's tag is 0, and any other beat is dropped. A dropped beat does not wait
+for a bank, so during the flush, and while no LOAD's request is outstanding, a
+beat is accepted in every cycle in which ``ld_valid`` is high.
+
+The memory interface answers in order, so every beat of a request sent before
+a reset arrives ahead of the flush's own beat and is dropped. This holds while
+at most 6 flush requests of earlier resets are still unanswered when the
+block sends its own, because the seventh earlier flush carries the same tag.
+An earlier reset's flush looks the same on the port as the block's own, and
+no tag of a fixed width can tell every earlier flush apart, so the bound is
+part of the interface.
+
+When no other command or pixel backend write is in progress (a command from
+its last beat to its token, a pixel backend write from its transfer until it
+has landed), a STORE sends a beat in every cycle in which ``st_ready`` is
+high, from its first beat to its last, a LOAD takes a beat in every cycle in
+which ``ld_valid`` is high, and the pixel backend port takes a write every
+cycle.
 
 A store cut by a reset never sends ``st_last``. The next store starts with
 ``st_first``, and the receiver discards a tile that has no ``st_last``.
@@ -554,17 +579,21 @@ Reset
 The block has one clock domain, so a reset resets the whole block. From the
 first rising edge at which ``rst_n`` is low, every valid and ready output is
 low. When ``rst_n`` has been high at 5 consecutive rising edges, the readies
-may rise, and the first transfer after a reset is handled like any other.
-Commands in flight and their tokens are lost, the slot table, formats and ring
-pointer return to their reset values, and the tile memory contents are
-undefined until written again.
+rise and the flush request is offered (see Load and store ports). No valid
+output rises before then. The first transfer after a reset is handled like any
+other. Commands in flight and their tokens are lost, the slot table, formats
+and ring pointer return to their reset values, and the tile memory contents
+are undefined until written again.
 
 Throughput
 ----------
 
-The block writes LANES destination pixels a clock (2 in this design). A 32 x 32
-destination tile takes 512 cycles plus the pipeline fill, which overlaps with
-the previous blit when the two do not depend on each other. A blit that reads
-the result of the blit before it waits until that blit's writes are released,
-at most 13 cycles after its last source read, and its first read then follows
-within a few cycles.
+The block writes LANES destination pixels a clock in every destination format.
+LANES is 2 or 4 (2 in the delivered block). A 32 x 32 destination tile takes
+``1024 / LANES`` cycles (512 at two lanes, 256 at four) plus the pipeline
+fill, which overlaps with the previous blit when the two do not depend on
+each other, unless a pixel backend fill between them has its first write
+waiting for an older command on its attachment (see the exception under
+Ordering). A blit that reads the result of the blit before it waits until
+that blit's writes are released, at most 13 cycles after its last source
+read, and its first read then follows within a few cycles.

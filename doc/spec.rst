@@ -100,14 +100,13 @@ pipeline and the eight banks.
 
 The control side owns every external port except the clock, reset and scan
 ports. The decoder checks each packet and registers the command in the hazard
-tracker in command order. From release 1.3 on, header bits [43:40] carry the
-issuing context's number, which the decoder leaves out of its reserved-zero
-test and nothing else. The check still covers the header as sent, context
-included, and bits [39:16] must still be zero. Release 1.2 tested all of
-[43:16] for zero, so a packet with a nonzero context was MALFORMED. In release
-1.3 the change is made on release 1.2's layout by rewiring the zero test's
-gates (see "Release 1.3" in the integration notes). The tracker resolves attachments and ring lookbacks
-through the slot table at that point and decides when each command may start.
+tracker in command order. Header bits [43:40] carry the issuing context's
+number, which the decoder leaves out of its reserved-zero test and nothing
+else. The check still covers the header as sent, context included, and bits
+[39:16] must be zero. Releases up to 1.2 tested all of [43:16] for zero, so a
+packet with a nonzero context was MALFORMED there. The tracker resolves
+attachments and ring lookbacks through the slot table at that point and
+decides when each command may start.
 The load engine sends one request at a time on ``ld_`` and asks for a bank
 write for each returning beat. The store engine asks for bank reads and sends
 the words on ``st_``. Pixel backend writes are translated through the slot
@@ -401,7 +400,9 @@ one backend write is translated at a time, and the next one is translated
 when it has landed. The backend tells the tracker the location of the write
 in flight. A command registered while it is pending waits for it only if the
 command reads or writes that location (a CONFIG waits for it in any case), so
-a backend fill of one attachment does not hold back blits of another.
+a backend fill of one attachment does not hold back blits of another, unless
+the fill's first write waits for an older command on its attachment (see the
+next paragraph).
 
 Registration still waits for translation, because a write must see the slot
 table exactly as its tag places it. A command is registered only once every
@@ -504,18 +505,22 @@ Throughput
 ----------
 
 At peak the pipeline grants one group per cycle, which is ``LANES`` destination
-pixels (2 in this design). A 32 x 32 destination tile is 512 groups. From a
-job's hand-over to its first grant takes six cycles (job register, intake, the
-prepared stage, A0a to A0c), and grant to write another 9 or 10. Independent blits hide all of
-this, because the next job waits in the intake register and its first group
-follows the last group of the one before in the next cycle.
+pixels (2 in the delivered block). A 32 x 32 destination tile is
+``1024 / LANES`` groups. From a job's hand-over to its first grant takes six
+cycles (job register, intake, the prepared stage, A0a to A0c), and grant to
+write another 9 or 10. Independent blits hide all of this, because the next
+job waits in the intake register and its first group follows the last group
+of the one before in the next cycle.
 
 Seven eighths of peak allows ``512 * 8 / 7 - 512 = 73`` cycles of overhead per
 tile at two lanes (36 at four). The sustained workload is a stream of in-place flips of RGB565
 attachments at 1.5x. The testbench's run cycles through four attachments and
 loads and stores each one between its blits, so consecutive blits are
-independent. Their overhead is what the loads, stores and write queue take
-from the group:
+independent. In that run the memory interface sends a load's first beat 38 to
+42 cycles after the request. The floor of seven eighths holds while a load's
+first beat follows its request within 200 cycles at two lanes and 50 at four.
+The blits' overhead is what the loads, stores and write queue take from the
+group:
 
 * Bank traffic is low. At 1.5x four destination pixels span about 2.7 source
   pixels of a row, a third of an RGB565 word, so the two rows cost about 0.67
@@ -530,9 +535,9 @@ from the group:
 The worst case is a stream in which every blit reads the result of the one
 before. The next blit's first grant then comes 21 cycles after the previous
 last grant: the write release at ``L + 15``, one cycle for the job register and
-six to the grant. That is about 21 lost cycles a tile, 533 cycles in all, or
-``1000 * 512 / 533 = 961`` permille, which still leaves 52 cycles of the
-allowance. Both figures are estimates from the cycle counts above.
+six to the grant. At two lanes that is about 21 lost cycles a tile, 533 cycles
+in all, or ``1000 * 512 / 533 = 961`` permille, which still leaves 52 cycles
+of the allowance. Both figures are estimates from the cycle counts above.
 
 The measured figure comes from the bench run ``+test=workload`` as
 ``FIGURE sustained_permille N``. At commit cb4af6f it prints 998.
@@ -610,10 +615,13 @@ high. No port can accept a transfer while the logic behind it is in reset.
 Control registers (valids, state, counters, pointers) reset. Datapath
 registers have no reset and are qualified by valid bits that do.
 
-After a reset the load engine first sends a flush request with the reserved
-tag 7 and drops every beat until that request's last beat. Beats of a request
-cut by the reset can then never match a new tag. The reset behavior at the
-ports is specified in "Interface of the tile blit engine", section Reset.
+After a reset the load engine first sends a one-beat flush request and drops
+every beat until that request's beat, so beats of a request cut by the reset
+never reach a bank. LOADs use tag 0. The flush tag register is an exception
+to the rule above and has no reset, and each flush takes the next of tags 1
+to 7. The reset behavior at the ports and the bound on earlier flushes are
+specified in "Interface of the tile blit engine", sections Reset and Load and
+store ports.
 
 Scan and clock gating
 ---------------------
@@ -981,7 +989,8 @@ review".
   for older backend writes to its own locations only. Ordering every backend
   write against commands is what the interface promises, and keeping the wait
   to one location keeps a backend fill of one attachment from holding back
-  blits of another.
+  blits of another, unless the fill's first write waits for an older command
+  on its attachment (see Hazard tracker).
 * Each unit starts the oldest of its commands that may start, rather than
   strictly the oldest. A LOAD into a free slot then goes ahead of one that
   waits for a STORE held by ``st_ready``. The load and store ports see the
@@ -991,8 +1000,11 @@ review".
   backend write that is offered but not written still counts as its turn.
   The writer keeps the bank pins on registers, and the turn bounds the wait of
   either port.
-* After every reset the load engine sends a flush request with tag 7 and
-  drops beats until its last beat, so a stale beat can never match a new tag.
+* After every reset the load engine sends a flush request and drops beats
+  until its beat. The flush tag keeps its value across resets and steps
+  through 1 to 7, so a flush still owed for one of the six resets before does
+  not end this one's flush. LOADs all use tag 0, because the flush already
+  keeps every stale beat out.
 * A blit's writes are released 13 cycles after its last grant, with the
   arbiter's compare against the write queue covering words not yet written.
   A dependent blit then starts a fixed time after the last read of the one

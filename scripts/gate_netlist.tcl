@@ -229,10 +229,32 @@ proc write_netlist {path} {
 # Writes the statement list with every cell renamed to its RVT twin, and
 # every scan flop to a wrapper that delays QN by 10 ps. Without that delay, a
 # flop a few clock buffers deeper in the tree than its neighbor would already
-# take the neighbor's new value in a zero-delay run.
-proc write_simulation_netlist {path} {
-  global statements
-  set text [join $statements ";"]
+# take the neighbor's new value in a zero-delay run. Flops whose instance
+# matches a pattern in powerup have no reset by design; their wrapper reads a
+# random 0 or 1 until the flop itself holds a known value, as silicon would.
+proc write_simulation_netlist {path {powerup {}}} {
+  global statements statement_of
+  set renamed $statements
+  foreach name [array names statement_of] {
+    foreach pattern $powerup {
+      if {[string match $pattern $name]} {
+        set index $statement_of($name)
+        set statement [lindex $renamed $index]
+        if {![regsub {^(\s*)(SDFHx[0-9]+_ASAP7_75t_)(?:L|SL|R)(\s)} $statement {\1\2R_powerup\3} statement]} {
+          fail_now powerup "$name matches $pattern but is not a scan flop"
+        }
+        lset renamed $index $statement
+        dict incr powerup_count $pattern
+      }
+    }
+  }
+  foreach pattern $powerup {
+    if {![info exists powerup_count] || ![dict exists $powerup_count $pattern]} {
+      fail_now powerup "no scan flop matches $pattern"
+    }
+    puts "Power-up flops matching $pattern: [dict get $powerup_count $pattern]"
+  }
+  set text [join $renamed ";"]
   regsub -all -line {^(\s*[A-Za-z0-9]+_ASAP7_75t_)(?:L|SL)(\s)} $text {\1R\2} text
   regsub -all -line {^(\s*)(SDFHx[0-9]+_ASAP7_75t_R)(\s)} $text {\1\2_delayed\3} text
   set stream [open $path w]
@@ -246,6 +268,15 @@ proc write_simulation_netlist {path} {
     puts $stream "  wire flop_QN;"
     puts $stream "  $master flop (.QN(flop_QN), .D(D), .SE(SE), .SI(SI), .CLK(CLK));"
     puts $stream "  assign #0.010 QN = flop_QN;"
+    puts $stream "endmodule"
+    puts $stream "module ${master}_powerup (QN, D, SE, SI, CLK);"
+    puts $stream "  output QN;"
+    puts $stream "  input D, SE, SI, CLK;"
+    puts $stream "  wire flop_QN;"
+    puts $stream "  reg start;"
+    puts $stream "  initial start = \$urandom;"
+    puts $stream "  $master flop (.QN(flop_QN), .D(D), .SE(SE), .SI(SI), .CLK(CLK));"
+    puts $stream "  assign #0.010 QN = (flop_QN === 1'bx) ? start : flop_QN;"
     puts $stream "endmodule"
   }
   close $stream

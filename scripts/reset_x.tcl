@@ -38,8 +38,10 @@ if {$port ne ""} {
   write_netlist $directory/bad.v
 }
 
+# The load engine's flush tag is not reset, so that each reset's flush
+# differs from the one before
 set netlist $directory/blt_gate.v
-write_simulation_netlist $netlist
+write_simulation_netlist $netlist [list *u_load.flush_tag*]
 set here [file dirname [file dirname [file normalize [info script]]]]
 set sources [list $here/tb/reset_x_tb.sv $here/model/fakeram_256x128.sv $netlist]
 set plusargs [list +reset_cycles=[dict get $options -cycles]]

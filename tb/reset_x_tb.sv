@@ -1,8 +1,10 @@
 // Four-state reset of the gate-level netlist. Every register starts unknown,
-// rst_n is low for the first edges and then released, and every valid and
-// ready output must be 0 or 1 from the first edge that samples rst_n low. A
-// FENCE, a pixel backend write and the flush load are offered from the first
-// cycle after reset. Cells have zero delay, apart from 10 ps on each flop.
+// apart from the load engine's flush tag, which has no reset and starts at a
+// random known value. rst_n is low for the first edges and then released,
+// and every valid and ready output must be 0 or 1 from the first edge that
+// samples rst_n low. A FENCE, a pixel backend write and the flush load are
+// offered from the first cycle after reset. Cells have zero delay, apart from
+// 10 ps on each flop.
 `timescale 1ns / 1ps
 
 module reset_x_tb;
@@ -10,7 +12,6 @@ module reset_x_tb;
   localparam real PERIOD = 0.8888;
   localparam int READY_EDGES = 5;
   localparam int CYCLES_AFTER_RESET = 100;
-  localparam logic [2:0] FLUSH_TAG = 3'd7;
   localparam logic [11:0] FENCE_TAG = 12'h5A5;
 
   logic clk = 0;
@@ -211,13 +212,13 @@ module reset_x_tb;
       if (request_edge < 0 && ld_req_valid === 1'b1) begin
         // ld_req_ready is held high, so the request moves at the next edge
         request_edge = edge_count + 1;
-        if ({ld_req_tile, ld_req_rows, ld_req_words, ld_req_tag} !== {32'd0, 10'd0, 6'd0, FLUSH_TAG})
+        if ({ld_req_tile, ld_req_rows, ld_req_words} !== {32'd0, 10'd0, 6'd0} || ld_req_tag === 3'd0)
           error($sformatf("first load request is tile %h rows %h words %h tag %0d, not the flush request",
                           ld_req_tile, ld_req_rows, ld_req_words, ld_req_tag));
       end
       if (edge_count == request_edge) begin
         ld_valid = 1;
-        ld_tag = FLUSH_TAG;
+        ld_tag = ld_req_tag;
         ld_last = 1;
       end
       if (token_edge < 0 && cpl_valid === 1'b1) begin
