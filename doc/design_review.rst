@@ -15,8 +15,10 @@ outputs and a lighter clock tree) against the requirements, the plan and the
 built RTL, flow and constraints. Rows S1 to S4 come from a review of the
 1.25 GHz speed grade of release 1.2 against the requirements, the limits and
 release 1.1 as built. Rows E1 to E5 come from a review of the release 1.3
-context field ECO against the requirements and release 1.2 as built, and row
-M1 from the read of release 1.2's mutant survivors. Every fix is now part of
+context field ECO against the requirements and release 1.2 as built, row
+M1 from the read of release 1.2's mutant survivors, and rows F1 and F2 from
+cases worked at the ports of release 1.3's RTL: resets in a row while the
+memory interface still owes flush answers, and four-lane blits. Every fix is now part of
 the specification.
 
 The last column names the run that covers each case. The bench runs are
@@ -167,8 +169,8 @@ and the sign-off run. Their results are kept with the runs.
      - After a reset, beats of a request cut by the reset arrive with a tag
        that the first new request also uses, and land in tile memory.
      - high
-     - After every reset the first request is a flush with the reserved tag
-       7, and beats are dropped until its last beat.
+     - After every reset the first request is a flush, and beats are dropped
+       until its beat. Its tag is set as in F1.
      - ``+test=reset``
    * - R17
      - An accepted pixel backend write is not ordered against later
@@ -520,3 +522,35 @@ and the sign-off run. Their results are kept with the runs.
        benches caught 30 of 30 and 20 of 20 in control on release 1.2's RTL
        (runs r22 and r23). At a release only the main bench counts, which still
        leaves 24 and 94 as survivors there (96.7% and 90.0%)
+   * - F1
+     - Three resets in a row with the memory interface holding every answer.
+       The first reset's flush answer ends the second reset's flush, so a
+       LOAD's request leaves while that flush is unanswered. After the third
+       reset the cut LOAD's 256 beats, tag 0 like the new request's, land in
+       the new LOAD's attachment, and a STORE of it returns the other tile.
+     - high
+     - The flush tag is kept in a register without reset and steps through
+       1 to 7 at every flush request offered, and every LOAD uses tag 0. The
+       flush ends only on the beat with the block's own tag, which tells it
+       from up to six earlier flushes still owed. A block with bounded state
+       cannot tell every earlier flush apart, so the interface states the
+       bound.
+     - ``+test=reset`` (the three-reset case, six earlier flushes owed,
+       sixteen resets with the tag wrapping, a LOAD cut mid-stream, each
+       checked by a STORE), which fails on release 1.3's RTL; ``make
+       reset-x`` with the flush tag starting at a random known value
+   * - F2
+     - At four lanes, six independent full-tile RGBA8 blits with a vertical
+       flip and ``dv`` 4000 take 305 cycles a tile against 256. Each 32-bit
+       word is one group, so a word enters the write queue in every cycle,
+       and a cycle in which a read takes the head's bank is never made up.
+       The queue fills and its head then refuses the group about 48 times a
+       tile.
+     - medium
+     - At four lanes the word behind the head may also be written, on
+       another bank, beside or ahead of the head, on banks that neither the
+       command side nor a clear group needs. Two lanes are unchanged after
+       constant folding.
+     - ``make rate-bench`` (tests/bench/blt_rate_tb.sv at two and four
+       lanes over ``du``, ``dv``, flip, format and source), which fails at
+       four lanes on release 1.3's RTL

@@ -435,6 +435,9 @@ an aged request that matches no queue entry is an aged claim.
      - Write queue head
    * - 5
      - Writer and store read, in rotation
+   * - 6
+     - Write queue's second word (four lanes only), on a bank that nothing
+       above uses
 
 Reads win until the queue fills, so the filter keeps running through short
 bursts of writes, and ageing keeps a load, store or backend write from
@@ -491,6 +494,19 @@ bank pins without a multiplexer by pointer in the grant cycle. When the head
 is written, it is refilled from the ring or straight from the merge stage in
 the same edge. A full queue writes its head ahead of everything else, so the
 queue never refuses a word.
+
+At four lanes a 32-bit destination word is one group, so a word enters the
+queue in every cycle of a walk. A queue that writes one word a cycle could
+never make up a cycle in which a read took the head's bank, and would fill.
+At four lanes the oldest ring word (the second word) may therefore be written
+as well, beside the head or ahead of it, when its bank differs from the
+head's. It takes only a bank that the command side will not ask for in that
+cycle and that no clear group holds, while a refused group's banks are free
+for it. A job's last word is written only with the head or after it, so the
+release of a job's writes still follows its last write. All four entries stay
+under the compare, so the ordering rules are unchanged, and the second word
+never makes another requester wait. At two lanes the second word is never
+offered.
 
 The compare covers reads (window, merge and store) and load and backend
 writes. Any of them whose bank and address match a valid queue entry is not

@@ -1,4 +1,8 @@
-// Ports, memory and reference model of the directed testbenches
+// Ports, memory, monitor and command helpers of the directed testbenches.
+// The including bench declares LANES ahead of the include and instantiates
+// blt as dut behind it, connected by name. Benches run by sign-off must
+// leave the parameters alone, because the netlists put in place of blt for
+// the mutant runs have none.
 
   import blt_model_pkg::*;
 
@@ -40,42 +44,6 @@
   logic st_first;
   logic st_last;
   logic [31:0] st_tile;
-
-  blt dut (
-    .clk(clk),
-    .rst_n(rst_n),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
-    .scan_out(scan_out),
-    .cmd_valid(cmd_valid),
-    .cmd_ready(cmd_ready),
-    .cmd_data(cmd_data),
-    .cmd_last(cmd_last),
-    .cpl_valid(cpl_valid),
-    .cpl_ready(cpl_ready),
-    .cpl_token(cpl_token),
-    .pb_valid(pb_valid),
-    .pb_ready(pb_ready),
-    .pb_addr(pb_addr),
-    .pb_data(pb_data),
-    .ld_req_valid(ld_req_valid),
-    .ld_req_ready(ld_req_ready),
-    .ld_req_tile(ld_req_tile),
-    .ld_req_rows(ld_req_rows),
-    .ld_req_words(ld_req_words),
-    .ld_req_tag(ld_req_tag),
-    .ld_valid(ld_valid),
-    .ld_ready(ld_ready),
-    .ld_data(ld_data),
-    .ld_tag(ld_tag),
-    .ld_last(ld_last),
-    .st_valid(st_valid),
-    .st_ready(st_ready),
-    .st_data(st_data),
-    .st_first(st_first),
-    .st_last(st_last),
-    .st_tile(st_tile)
-  );
 
   // clock and cycle count
   real period_ns = 0.8888;
@@ -200,26 +168,87 @@
   // backend writes offered and not taken
   int backend_stalls = 0;
 
+  // A bench takes its own measurements on these events. Each is raised after
+  // the model has taken the beat, with the token of the command concerned.
+  event command_added;
+  expected_token_t added_token;
+  event token_matched;
+  expected_token_t matched_token;
+
+  always @(posedge clk) begin
+    if (rst_n && model != null) begin
+      if (pb_valid && pb_ready) model.pixel_write(pb_addr, pb_data);
+      if (pb_valid && !pb_ready) backend_stalls++;
+
+      if (cmd_valid && cmd_ready) begin
+        int outstanding;
+        outstanding = model.expected_tokens.size();
+        model.command_beat(cmd_data, cmd_last);
+        if (model.expected_tokens.size() > outstanding) begin
+          added_token = model.expected_tokens[outstanding];
+          ->command_added;
+        end
+      end
+
+      if (cpl_valid && cpl_ready) begin
+        if (model.expected_tokens.size() == 0) begin
+          fail($sformatf("token %h with no command outstanding", cpl_token));
+        end else begin
+          matched_token = model.expected_tokens.pop_front();
+          tokens_checked++;
+          if (cpl_token !== matched_token.token)
+            fail($sformatf("token %h, expected %h", cpl_token, matched_token.token));
+          ->token_matched;
+        end
+      end
+
+      if (ld_req_valid && ld_req_ready && model.expected_loads.size() != 0) void'(model.expected_loads.pop_front());
+
+      if (st_valid && st_ready) check_store_beat();
+    end
+  end
 
   function automatic void check_store_beat();
     if (st_first) begin
+      if (store_collecting) fail("st_first inside a store that has not ended");
       if (model.expected_stores.size() == 0) begin
         fail($sformatf("store to tile %h with no STORE outstanding", st_tile));
         return;
       end
-      store_current = model.expected_stores.pop_front();
+      // Stores of different slots may leave out of command order, so the beat
+      // is matched to the oldest STORE to its tile, and among several to one
+      // whose first word it carries
+      store_current = model.expected_stores[0];
+      foreach (model.expected_stores[i])
+        if (model.expected_stores[i].tile === st_tile && store_current.tile !== st_tile)
+          store_current = model.expected_stores[i];
+      foreach (model.expected_stores[i])
+        if (model.expected_stores[i].tile === st_tile &&
+            ((st_data ^ model.expected_stores[i].data[0]) & model.expected_stores[i].mask[0]) === '0) begin
+          store_current = model.expected_stores[i];
+          break;
+        end
       store_collecting = 1;
       store_beat = 0;
     end else if (!store_collecting) begin
       fail("store beat without st_first");
       return;
     end
+
     if (st_tile !== store_current.tile) fail($sformatf("st_tile %h, expected %h", st_tile, store_current.tile));
     if (((st_data ^ store_current.data[store_beat]) & store_current.mask[store_beat]) !== '0)
       fail($sformatf("store to tile %h beat %0d: %h, expected %h", st_tile, store_beat, st_data,
                      store_current.data[store_beat]));
+    if (st_last != (store_beat == store_current.data.size() - 1))
+      fail($sformatf("st_last %b on beat %0d of %0d", st_last, store_beat, store_current.data.size()));
+
     store_beat++;
-    if (st_last) begin
+    if (st_last || store_beat == store_current.data.size()) begin
+      foreach (model.expected_stores[i])
+        if (model.expected_stores[i] == store_current) begin
+          model.expected_stores.delete(i);
+          break;
+        end
       store_collecting = 0;
       stores_checked++;
     end
@@ -246,6 +275,10 @@
     foreach (beats[i]) command_queue.push_back('{data: beats[i], last: i == beats.size() - 1});
   endfunction
 
+  function automatic void issue_config(int attachments, int ring_entries, int formats [6]);
+    push_packet('{make_header(OPCODE_CONFIG, 4'd1, new_tag()), config_payload(attachments, ring_entries, 0, formats)});
+  endfunction
+
   function automatic logic [11:0] issue_blit(blit_t blit);
     logic [11:0] tag;
     tag = new_tag();
@@ -260,3 +293,80 @@
     return tag;
   endfunction
 
+  function automatic void issue_fence();
+    push_packet('{make_header(OPCODE_FENCE, 4'd0, new_tag())});
+  endfunction
+
+  function automatic blit_t copy_blit(int source, int destination);
+    blit_t blit;
+    blit.source = source;
+    blit.ring = 0;
+    blit.lookback = '{0, 0, 0, 0};
+    blit.destination = destination;
+    blit.hflip = 0;
+    blit.vflip = 0;
+    blit.x0 = 0;
+    blit.x1 = 31;
+    blit.y0 = 0;
+    blit.y1 = 31;
+    blit.u0 = 0;
+    blit.v0 = 0;
+    blit.du = 4096;
+    blit.dv = 4096;
+    return blit;
+  endfunction
+
+  // backend fill, each bench with its own seed
+  logic [31:0] pattern_seed = '0;
+
+  function automatic void backend_write(int attachment, int row, int word, logic [127:0] data);
+    backend_queue.push_back('{address: {3'(attachment), 5'(row), 3'(word)}, data: data});
+  endfunction
+
+  function automatic logic [127:0] pattern(int attachment, int row, int word);
+    return memory_word(pattern_seed + 32'(attachment), 32'(attachment), row, word);
+  endfunction
+
+  function automatic void fill(int attachment);
+    for (int y = 0; y < 32; y++)
+      for (int w = 0; w < 8; w++) backend_write(attachment, y, w, pattern(attachment, y, w));
+  endfunction
+
+  // waiting
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_quiet();
+    longint start;
+    start = cycle;
+    while (command_queue.size() != 0 || backend_queue.size() != 0 || model.expected_tokens.size() != 0 ||
+           model.expected_stores.size() != 0 || memory_requests.size() != 0 || store_collecting) begin
+      @(posedge clk);
+      if (cycle - start > 50000) begin
+        $display("ERROR: still busy: %0d beats, %0d writes, %0d tokens, %0d stores queued", command_queue.size(),
+                 backend_queue.size(), model.expected_tokens.size(), model.expected_stores.size());
+        $display("BENCH FAIL watchdog");
+        $finish;
+      end
+    end
+  endtask
+
+  // run control
+  task automatic start_bench();
+    model = new(memory_seed);
+    wait_cycles(4);
+    @(negedge clk);
+    rst_n = 1;
+    wait_cycles(8);
+  endtask
+
+  task automatic finish_bench();
+    wait_quiet();
+    wait_cycles(40);
+    if (cpl_valid || st_valid || ld_req_valid) fail("output valid with nothing outstanding");
+    $display("%0d tokens and %0d stores checked at %0d lanes", tokens_checked, stores_checked, LANES);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL after %0d errors", errors);
+    $finish;
+  endtask

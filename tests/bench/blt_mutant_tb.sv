@@ -1,83 +1,11 @@
 // Directed cases beside the main testbench: window reuse
 module blt_mutant_tb;
 
+  localparam int LANES = blt_pkg::LANES;
+
   `include "blt_directed_harness.svh"
 
-  always @(posedge clk) begin
-    if (rst_n && model != null) begin
-      if (pb_valid && pb_ready) model.pixel_write(pb_addr, pb_data);
-      if (pb_valid && !pb_ready) backend_stalls++;
-
-      if (cmd_valid && cmd_ready) model.command_beat(cmd_data, cmd_last);
-
-      if (cpl_valid && cpl_ready) begin
-        if (model.expected_tokens.size() == 0) begin
-          fail($sformatf("token %h with no command outstanding", cpl_token));
-        end else begin
-          expected_token_t expected;
-          expected = model.expected_tokens.pop_front();
-          tokens_checked++;
-          if (cpl_token !== expected.token) fail($sformatf("token %h, expected %h", cpl_token, expected.token));
-        end
-      end
-
-      if (ld_req_valid && ld_req_ready && model.expected_loads.size() != 0) void'(model.expected_loads.pop_front());
-
-      if (st_valid && st_ready) check_store_beat();
-    end
-  end
-
-  function automatic void backend_write(int attachment, int row, int word, logic [127:0] data);
-    backend_queue.push_back('{address: {3'(attachment), 5'(row), 3'(word)}, data: data});
-  endfunction
-
-  function automatic blit_t copy_blit(int source, int destination);
-    blit_t blit;
-    blit.source = source;
-    blit.ring = 0;
-    blit.lookback = '{0, 0, 0, 0};
-    blit.destination = destination;
-    blit.hflip = 0;
-    blit.vflip = 0;
-    blit.x0 = 0;
-    blit.x1 = 31;
-    blit.y0 = 0;
-    blit.y1 = 31;
-    blit.u0 = 0;
-    blit.v0 = 0;
-    blit.du = 4096;
-    blit.dv = 4096;
-    return blit;
-  endfunction
-
-  function automatic logic [127:0] pattern(int attachment, int row, int word);
-    return memory_word(32'h0b03_0000 + 32'(attachment), 32'(attachment), row, word);
-  endfunction
-
-  function automatic void fill(int attachment);
-    for (int y = 0; y < 32; y++)
-      for (int w = 0; w < 8; w++) backend_write(attachment, y, w, pattern(attachment, y, w));
-  endfunction
-
-  // waiting
-  task automatic wait_cycles(int count);
-    repeat (count) @(posedge clk);
-  endtask
-
-  task automatic wait_quiet();
-    longint start;
-    start = cycle;
-    while (command_queue.size() != 0 || backend_queue.size() != 0 || model.expected_tokens.size() != 0 ||
-           model.expected_stores.size() != 0 || memory_requests.size() != 0 || store_collecting) begin
-      @(posedge clk);
-      if (cycle - start > 50000) begin
-        $display("ERROR: still busy: %0d beats, %0d writes, %0d tokens, %0d stores queued", command_queue.size(),
-                 backend_queue.size(), model.expected_tokens.size(), model.expected_stores.size());
-        $display("BENCH FAIL watchdog");
-        $finish;
-      end
-    end
-  endtask
+  blt dut (.*);
 
   // Tests
 
@@ -126,26 +54,14 @@ module blt_mutant_tb;
     string test;
     test = "reuse";
     void'($value$plusargs("test=%s", test));
+    pattern_seed = 32'h0b03_0000;
 
-    model = new(memory_seed);
-
-    wait_cycles(4);
-    @(negedge clk);
-    rst_n = 1;
-    wait_cycles(8);
-
+    start_bench();
     case (test)
       "reuse": test_reuse();
       default: fail($sformatf("unknown test %s", test));
     endcase
-
-    wait_quiet();
-    wait_cycles(40);
-    if (cpl_valid || st_valid || ld_req_valid) fail("output valid with nothing outstanding");
-    $display("%0d tokens and %0d stores checked", tokens_checked, stores_checked);
-    if (errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL after %0d errors", errors);
-    $finish;
+    finish_bench();
   end
 
 endmodule

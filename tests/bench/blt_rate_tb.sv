@@ -5,9 +5,9 @@ module blt_rate_tb #(
 
   `include "blt_directed_harness.svh"
 
-  // The harness instantiates the block without parameters, so the lane count
-  // reaches it here
-  defparam dut.LANES = LANES;
+  blt #(
+    .LANES(LANES)
+  ) dut (.*);
 
   localparam int TILE_LIMIT = 1024 / LANES + 2;
   localparam int BLITS = 6;
@@ -22,42 +22,17 @@ module blt_rate_tb #(
   longint window_end = -1;
   longint window_pixels = 0;
 
-  always @(posedge clk) begin
-    if (rst_n && model != null) begin
-      if (pb_valid && pb_ready) model.pixel_write(pb_addr, pb_data);
+  always @(command_added)
+    if (measuring && window_start < 0 && added_token.opcode == OPCODE_BLIT) window_start = cycle;
 
-      if (cmd_valid && cmd_ready) begin
-        int outstanding;
-        outstanding = model.expected_tokens.size();
-        model.command_beat(cmd_data, cmd_last);
-        if (measuring && window_start < 0 && model.expected_tokens.size() > outstanding &&
-            model.expected_tokens[outstanding].opcode == OPCODE_BLIT)
-          window_start = cycle;
+  always @(token_matched)
+    if (matched_token.opcode == OPCODE_BLIT) begin
+      blit_token_cycles.push_back(cycle);
+      if (measuring && window_start >= 0) begin
+        window_pixels += longint'(matched_token.pixels);
+        window_end = cycle;
       end
-
-      if (cpl_valid && cpl_ready) begin
-        if (model.expected_tokens.size() == 0) begin
-          fail($sformatf("token %h with no command outstanding", cpl_token));
-        end else begin
-          expected_token_t expected;
-          expected = model.expected_tokens.pop_front();
-          tokens_checked++;
-          if (cpl_token !== expected.token) fail($sformatf("token %h, expected %h", cpl_token, expected.token));
-          if (expected.opcode == OPCODE_BLIT) begin
-            blit_token_cycles.push_back(cycle);
-            if (measuring && window_start >= 0) begin
-              window_pixels += longint'(expected.pixels);
-              window_end = cycle;
-            end
-          end
-        end
-      end
-
-      if (ld_req_valid && ld_req_ready && model.expected_loads.size() != 0) void'(model.expected_loads.pop_front());
-
-      if (st_valid && st_ready) check_store_beat();
     end
-  end
 
   // issuing
   int formats [6] = '{0, 0, 0, 0, 0, 0};
@@ -73,46 +48,16 @@ module blt_rate_tb #(
 
   function automatic blit_t full_blit(int source, bit ring, int destination);
     blit_t blit;
-    blit.source = source;
+    blit = copy_blit(source, destination);
     blit.ring = ring;
     blit.lookback = ring ? '{0, 1, 2, 0} : '{0, 0, 0, 0};
-    blit.destination = destination;
-    blit.hflip = 0;
-    blit.vflip = 0;
-    blit.x0 = 0;
-    blit.x1 = 31;
-    blit.y0 = 0;
-    blit.y1 = 31;
-    blit.u0 = 0;
-    blit.v0 = 0;
-    blit.du = 4096;
-    blit.dv = 4096;
     return blit;
   endfunction
-
-  task automatic wait_cycles(int count);
-    repeat (count) @(posedge clk);
-  endtask
-
-  task automatic wait_quiet();
-    longint start;
-    start = cycle;
-    while (command_queue.size() != 0 || backend_queue.size() != 0 || model.expected_tokens.size() != 0 ||
-           model.expected_stores.size() != 0 || memory_requests.size() != 0 || store_collecting) begin
-      @(posedge clk);
-      if (cycle - start > 50000) begin
-        $display("ERROR: still busy: %0d beats, %0d tokens, %0d stores queued", command_queue.size(),
-                 model.expected_tokens.size(), model.expected_stores.size());
-        $display("BENCH FAIL watchdog");
-        $finish;
-      end
-    end
-  endtask
 
   // CONFIG with 4 attachments and 3 ring entries, then every attachment and ring entry loaded
   task automatic configure(int destination_format, logic [31:0] base);
     formats = '{0, destination_format, 0, destination_format, 0, 0};
-    push_packet('{make_header(OPCODE_CONFIG, 4'd1, new_tag()), config_payload(4, 3, 0, formats)});
+    issue_config(4, 3, formats);
     for (int a = 0; a < 4; a++) issue_load(a, 0, base + 32'(a * 64), words_of(formats[a]) - 1);
     for (int r = 0; r < 3; r++) issue_load(0, 1, base + 32'h1000 + 32'(r * 64), 7);
     wait_quiet();
@@ -163,7 +108,7 @@ module blt_rate_tb #(
     blit_t blit;
     real permille;
     formats = '{3, 3, 3, 3, 0, 0};
-    push_packet('{make_header(OPCODE_CONFIG, 4'd1, new_tag()), config_payload(4, 3, 0, formats)});
+    issue_config(4, 3, formats);
     issue_load(0, 0, 32'h1000_0000, 3);
     issue_load(1, 0, 32'h1000_0040, 3);
     wait_quiet();
@@ -201,13 +146,7 @@ module blt_rate_tb #(
     void'($value$plusargs("latency=%d", latency));
     load_latency = latency - 1;
 
-    model = new(memory_seed);
-
-    wait_cycles(4);
-    @(negedge clk);
-    rst_n = 1;
-    wait_cycles(8);
-
+    start_bench();
     case (test)
       "attachment": begin
         configure(FORMAT_RGBA8, 32'h0a00_0000);
@@ -225,14 +164,7 @@ module blt_rate_tb #(
       "workload": test_workload();
       default: fail($sformatf("unknown test %s", test));
     endcase
-
-    wait_quiet();
-    wait_cycles(40);
-    if (cpl_valid || st_valid || ld_req_valid) fail("output valid with nothing outstanding");
-    $display("%0d tokens and %0d stores checked at %0d lanes", tokens_checked, stores_checked, LANES);
-    if (errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL after %0d errors", errors);
-    $finish;
+    finish_bench();
   end
 
 endmodule
