@@ -83,34 +83,24 @@ What changed for the GPU core:
 - The scan chain lengths are those of ``scan_chains.csv`` of the delivered
   netlist (see Scan).
 
-Release 1.3
------------
+Load port and context field
+---------------------------
 
-Release 1.3 is release 1.2's layout with one functional change. Header bits
-[43:40] carry the issuing context's number and are no longer tested for
-zero, so a packet with a nonzero context and a check computed over the
-header as sent completes instead of returning MALFORMED. Bits [39:16] stay
-reserved, and a header whose check leaves the context bits out is MALFORMED
-(see "Interface of the tile blit engine", section Command packets). Ports,
-latency, token codes and ordering rules are unchanged.
+Release 1.4 changes two things that a memory interface sees on the load
+port. Every LOAD's request now has tag 0, and the flush request after a reset
+carries a flush tag from 1 to 7 that steps on at every reset, where releases
+up to 1.3 used tags 0 to 6 in turn and 7 for every flush. A memory interface
+that returns each request's tag with its beats, in order, as the interface
+requires, needs no change. The block now keeps its one-request rule across
+resets in a row while the memory interface still owes earlier flushes, up to
+six of them (see "Interface of the tile blit engine", section Load and store
+ports).
 
-The change was made as a metal-only ECO on release 1.2's final database
-(run record e06). Four input pins of one gate of the decoder's zero test
-were moved to other nets of that test and eight nets were routed again. No
-cell was added, moved, resized or removed. Only the masks of M1, M2, M3, M4,
-V1, V2 and V3 change, and V4 and M5 to M9 are the same as in release 1.2.
-Outline, pins, keep-out, clock tree, scan chains and the abstract (the LEF is
-the same file) are unchanged. The timing models, netlist and SPEF are new
-files, and the core should be re-timed with them, but the changed nets lie
-inside the decoder, far from every port.
-
-Sign-off of runs r22 and r23 gave the ECO'd layout the figures of release 1.2
-in both grades: setup +94.1 ps at 888.8 ps and +5.3 ps at 800 ps, hold +4.99
-ps at FF, 54.1 and 57.3 mW at the workload, 0.89% and 0.97% static IR drop,
-and a port register skew of 37.4 ps. The clock tree, insertion delay, bank
-clock offsets and scan chains are those of release 1.2. ``make eco-final``
-writes release 1.3's views into ``build/blt_eco/handoff`` under the same
-names.
+Header bits [43:40] carry the issuing context's number (release 1.3 added
+them by a metal-only ECO on release 1.2's layout, run record e06). Release
+1.4 has them in its RTL and layout. At four lanes, a build option that is not
+delivered, the blit rate now reaches four pixels a clock in every format.
+Ports, latency, token codes and ordering rules are otherwise unchanged.
 
 Views
 -----
@@ -306,7 +296,7 @@ workload.
 ``rst_n`` is synchronous and active low, sampled on ``clk``, and is timed
 like any other input. The block has one clock domain, so a reset resets all
 of it. The behavior at the ports during and after reset (readies low, the
-first transfer after five high edges, the flush load request with tag 7) is
+first transfer after five high edges, the flush load request) is
 specified in "Interface of the tile blit engine", section Reset.
 
 Bank mapping

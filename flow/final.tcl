@@ -12,6 +12,27 @@ file mkdir $reports
 if {![info exists ::env(CORNER)]} {
   read_cell_lefs
   read_db $build_dir/5_4_fill.odb
+  set block [ord::get_db_block]
+
+  # The tree builder sizes the port buffer and the first root delay buffer
+  # in LVT. Their RVT twins have the same footprint and pins and add about
+  # 12 ps at SS and 4 ps at FF to every sink, banks included, which keeps the
+  # register insertion within 10 ps of release 1.1's (14 ps below it at SS
+  # with both in LVT, run r25). No wire changes.
+  foreach name {clock_port_buffer clock_root_delay0} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 62 "No clock root buffer $name"
+    }
+    set master [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_(L|SL|R)$} $master {_ASAP7_75t_R} twin]} {
+      utl::error FLW 63 "$name is a $master, which has no RVT twin"
+    }
+    if {![$inst swapMaster [[ord::get_db] findMaster $twin]]} {
+      utl::error FLW 64 "$name could not take $twin"
+    }
+    puts "Clock root buffer $name: $master to $twin"
+  }
   global_connect
 
   # Scan stitching moves scan_out[0] to the end of its chain and leaves the
@@ -19,7 +40,6 @@ if {![info exists ::env(CORNER)]} {
   # under the port's name. In the Verilog netlist that name is the port, which
   # then has two drivers. A net that bears a port's name without the port is
   # renamed, and each port's net takes the port's name.
-  set block [ord::get_db_block]
   foreach net [$block getNets] {
     set bterm [$block findBTerm [$net getName]]
     if {$bterm ne "NULL" && [$bterm getNet] ne $net} {
