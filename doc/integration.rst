@@ -14,69 +14,80 @@ generated from the final database of the run that each of them names.
 Speed grades
 ------------
 
-Release 1.2 is closed at 800 ps and signed off on the same build at 800 ps
+Release 1.4 is closed at 800 ps and signed off on the same build at 800 ps
 (configuration ``blt_1250``) and at 888.8 ps (configuration ``blt``). Its
 die, core, pin boxes, keep-out and abstract footprint are those of release
 1.1, and its register insertion delay stays within 10 ps of release 1.1's, so
 a GPU core built around release 1.1 takes it without a floorplan or clock
-tree change. The figures come from sign-off of run r20 (commit a9556e6) and
-of run r16 (release 1.1, commit 37bcfd9).
+tree change. The figures come from sign-off of run r25 (commit 3440bae), of
+run r23 (release 1.3, commit be721f1, whose timing equals release 1.2's of
+run r20) and of run r16 (release 1.1, commit 37bcfd9).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.1 at 888.8 ps (run r16)
-     - Release 1.2 at 888.8 ps (run r20)
-     - Release 1.2 at 800 ps (run r20)
+     - Release 1.3 at 888.8 ps (run r23)
+     - Release 1.4 at 888.8 ps (run r25)
+     - Release 1.4 at 800 ps (run r25)
    * - Worst setup slack at SS
      - +28.7 ps
      - +94.1 ps
-     - +5.3 ps
+     - +88.8 ps
+     - +0.003 ps
    * - Worst output setup slack at SS
      - not recorded in run r16's record
      - +111.4 ps
-     - +22.6 ps
+     - +114.5 ps
+     - +25.7 ps
    * - Worst hold slack at FF (and at SS)
      - +4.45 ps (+15.7 ps)
      - +4.99 ps (+10.2 ps)
-     - +4.99 ps (+10.2 ps)
+     - +4.55 ps (+11.5 ps)
+     - +4.55 ps (+11.5 ps)
    * - Register insertion delay at SS / FF
      - 358.7 / 225.0 ps
      - 350.4 / 218.6 ps
+     - 357.3 / 217.5 ps
      - the same
    * - Port register skew at SS (limit 5% of the period)
      - 22.7 ps (44.4)
      - 37.4 ps (44.4)
-     - 37.4 ps (40.0)
+     - 33.2 ps (44.4)
+     - 33.2 ps (40.0)
    * - ``clk`` pin capacitance in the SS model
      - 2.88 fF
      - 2.74 fF
+     - 2.67 fF
      - the same
    * - Power at the workload, TT
      - 54.1 mW
      - 54.1 mW
-     - 57.3 mW
+     - 54.3 mW
+     - 57.5 mW
    * - Worst static IR drop
      - 0.93%
      - 0.89%
-     - 0.97%
+     - 0.91%
+     - 1.01%
 
 What changed for the GPU core:
 
 - The views are new, since the netlist and its parasitics are new: take the
-  timing models, the netlist, the SPEF and the GDS of release 1.2 together,
+  timing models, the netlist, the SPEF and the GDS of release 1.4 together,
   and re-time the core with them.
 - ``blt.sdc`` is written at 800 ps. For the 1.125 GHz grade, time the core
   with the clock's period at 888.8 ps and leave the rest of the file as it is:
   the port budgets are absolute delays and the same in both grades.
-- The clock arrives 8.3 ps earlier at SS and 6.4 ps earlier at FF at the
-  block's registers than in release 1.1, and the port registers spread wider
-  about their mean (37.4 ps at SS against 22.7 ps). A core balanced to
-  release 1.1's insertion keeps its balance within those figures; its hold
-  margin against the block's outputs shrinks by up to the earlier arrival.
-- Power at 1.25 GHz is 3.2 mW above that at 1.125 GHz, and the IR drop
-  0.08 points higher.
+- The clock arrives 1.4 ps earlier at SS and 7.5 ps earlier at FF at the
+  block's registers than in release 1.1 (the port buffer and the first root
+  delay buffer are RVT cells to hold this), and the port registers spread
+  about their mean by 33.2 ps at SS. A core balanced to release 1.1's
+  insertion keeps its balance within those figures.
+- At 800 ps the block's own worst path has no setup margin left (+0.003 ps),
+  so the 1.25 GHz grade holds for these views and parasitics exactly as
+  delivered.
 - Outline, pins, bank places and the keep-out are unchanged. The nets that
   cross the hole on M6 and M7, and with them the free tracks there, are those
   of the new routing (see Monitor keep-out).
@@ -157,7 +168,7 @@ clock-to-output and hide hold misses in the core. The constraints are those of
 ``blt.sdc`` less its ``set_driving_cell`` lines, because the tool adds each
 driver's delay to the arcs while the core times its own drivers. The pin
 capacitances are the block's own and leave out the 5 and 10 fF outside loads
-of the SDC (``clk`` has 2.74 fF in the SS model of run r20, the input of one
+of the SDC (``clk`` has 2.67 fF in the SS model of run r25, the input of one
 buffer beside the pin). The clock is
 propagated through the block's tree and ``scan_en`` is held low, so
 ``scan_en`` has no arc. Inputs have setup and hold checks against ``clk`` at
@@ -189,25 +200,24 @@ bank's typical view and ``blt.sdc``. It fails on any warning, on a loaded net
 without parasitics and on an unconstrained endpoint, and reports the slack,
 which the sign-off command judges.
 
-.. list-table:: Hand-off views of run r20 timed in OpenSTA at 800 ps (estimates)
+.. list-table:: Hand-off views of run r25 timed in OpenSTA at 800 ps (estimates)
    :header-rows: 1
 
    * - Corner
      - Worst setup slack
      - Worst hold slack
    * - SS
-     - +5.68 ps
-     - +10.17 ps
+     - +0.00 ps
+     - +11.34 ps
    * - FF
-     - +139.43 ps
-     - +4.99 ps
+     - +137.09 ps
+     - +4.48 ps
 
 Paths to and from the banks are timed with the SRAM's typical-only view under
 a 10% derate, so every figure of the table is an estimate. No port path passes
 through a bank. Sign-off of ``blt_1250``, with its own extraction, gives
-+5.33 ps of setup at SS and the same hold slacks in run r20, and its worst
-hold path at FF lies inside the block, between two of the tracker's payload
-registers on a scan path. Port
++0.003 ps of setup at SS and +4.55 ps of hold at FF in run r25. Its worst
+hold path at FF runs from ``ld_data[99]`` into the load beat buffer. Port
 inputs are captured by registers clocked after the reference pin, so a real
 driver at the top, which adds its own clock-to-output, only adds hold margin
 there.
@@ -282,12 +292,12 @@ Clock and reset
 ``clk`` is the only clock. It runs at 1.25 GHz (800 ps at SS, 0.63 V,
 100 C) or 1.125 GHz (888.8 ps) in functional mode, by grade, and at 200 MHz
 in scan shift. The block builds its own tree from the ``clk`` pin. The
-insertion delay from the pin to the mean register arrival is 350.4 ps at SS
-and 218.6 ps at FF (run r20, extracted; release 1.1 had 358.7 and 225.0 ps),
+insertion delay from the pin to the mean register arrival is 357.3 ps at SS
+and 217.5 ps at FF (run r25, extracted; release 1.1 had 358.7 and 225.0 ps),
 and the Liberty views include it. The core's tree must deliver ``clk`` to the
 block's pin early by that amount so that the block's registers meet the
-neighbors' registers at the mean. The SRAMs inside are clocked 75.4 to 94.9 ps
-ahead of the registers at SS and 51.7 to 61.0 ps at FF (run r20), which stays
+neighbors' registers at the mean. The SRAMs inside are clocked 73.6 to 126.8 ps
+ahead of the registers at SS and 50.8 to 78.4 ps at FF (run r25), which stays
 inside the block. Each
 SRAM's clock passes a clock gate that opens only in cycles in which the bank
 may be accessed, so the SRAM clock pins toggle in about 18% of cycles at the
@@ -335,12 +345,9 @@ to its centre line than the layer's spacing plus half its width.
 
 .. include:: generated/keepout.rst
 
-In run r20, 116 signal nets cross on M6 and 27 on M7, 123 nets in all.
-Among them are 23 read data nets of bank 3 and three nets of the clock tree
-(``clknet_1_0_0_clk``, ``clknet_5_6_0_clk`` and ``clknet_5_7_0_clk``). The
-other 97 carry names that synthesis or timing repair gave them. The list was
-read from run r20's final database with the keep-out report's shape reader,
-and it changes with every routing run. A pair of M6 straps,
+In run r25, 118 signal nets cross on M6 and 17 on M7. They carry names
+that synthesis, the clock tree or timing repair gave them, and the list
+changes with every routing run. A pair of M6 straps,
 one ``VDD`` and one ``VSS``, crosses the hole every 5.4 um. Two pairs of M7
 straps and one pair each of M8 and M9 cross it as well.
 
@@ -352,13 +359,13 @@ with a supply of its own needs that supply brought in from the core on M8 or
 M9 between our straps, and down through free M7 and M6 tracks over the hole.
 
 The monitor's signals can leave the hole upwards. M7 carries few of our wires
-near the hole, and in run r20 about 300 of its tracks run free from the hole
+near the hole, and in run r25 about 310 of its tracks run free from the hole
 to the north edge and to the south edge. M8 and M9 carry only our straps, so
 their tracks between the straps are free across the whole block. M6 is the
 busy layer: only 46 of its tracks are free from the hole to the west edge and
-20 to the east edge, so the signals should not leave sideways on M6.
+25 to the east edge, so the signals should not leave sideways on M6.
 
-The free tracks are those of run r20. Our flow reserves none of them, so every
+The free tracks are those of run r25. Our flow reserves none of them, so every
 new routing run can move or take them. The following has to be agreed with
 core integration before the release:
 
@@ -385,7 +392,8 @@ block and of the levels above it add. The block's share is stated as the whole
 3%, measured at its M9 pins, to be split with the level above. The sign-off
 analysis counts 3 mW for each SRAM at one access a cycle (24 mW for the eight)
 and the logic, the SRAMs' clock pins included, at the activity of the
-sustained workload.
+sustained workload. The banks' share rests on that figure and on the SRAM's
+typical-only view, so the power and drop figures below are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -393,15 +401,15 @@ sustained workload.
    * - Figure
      - Value
    * - Power at the sustained workload, 1.25 GHz
-     - 57.3 mW at TT, 30.2 mW of it in the banks and 7.4 mW in the clock
-       network (run r20)
+     - 57.5 mW at TT, 30.2 mW of it in the banks and 7.4 mW in the clock
+       network (run r25)
    * - Power at the sustained workload, 1.125 GHz
-     - 54.1 mW at TT, 29.7 mW of it in the banks and 6.7 mW in the clock
-       network (run r20; release 1.1 took 54.1 mW in run r16, release 1.0
+     - 54.3 mW at TT, 29.6 mW of it in the banks and 6.7 mW in the clock
+       network (run r25; release 1.1 took 54.1 mW in run r16, release 1.0
        79.9 mW in run r13)
    * - Worst static drop
-     - 0.97% (6.8 mV) of the supply at 1.25 GHz and 0.89% (6.2 mV) at
-       1.125 GHz, fed over the M9 pins (run r20)
+     - 1.01% (7.1 mV) of the supply at 1.25 GHz and 0.91% (6.4 mV) at
+       1.125 GHz, fed over the M9 pins (run r25)
 
 Scan
 ----
@@ -419,8 +427,8 @@ has only an inverted output, and each flop's ``QN`` drives the next flop's
 ``SI`` with no inverter between them, so a chain inverts when it holds an odd
 number of flops. A tester takes the lengths from the file that belongs to the
 delivered netlist, because they can move by one between placements. In the
-database of run r20 (8,403 flops) chains 5, 10 and 15 hold 526 flops and do
-not invert, and the other 13 hold 525 and invert, as in run r16.
+database of run r25 (8,403 flops) chains 5, 10 and 15 hold 526 flops and do
+not invert, and the other 13 hold 525 and invert, as in runs r16 and r20.
 
 ``scan_en`` is timed with a multicycle of 5 cycles, so it may change only
 while the clock is stopped, at least 5 shift-clock cycles (25 ns) after the

@@ -556,7 +556,7 @@ in all, or ``1000 * 512 / 533 = 961`` permille, which still leaves 52 cycles
 of the allowance. Both figures are estimates from the cycle counts above.
 
 The measured figure comes from the bench run ``+test=workload`` as
-``FIGURE sustained_permille N``. At commit cb4af6f it prints 998.
+``FIGURE sustained_permille N``. In run r25 (commit 3440bae) it prints 998.
 
 Clocking
 --------

@@ -342,3 +342,25 @@ from synthesis, without the eight SRAMs (11,007 um2 by their Liberty).
      - +4.99 ps at FF (sign-off)
      - 0
      - 0 router markers, 0 judged DRC markers; 612 checker markers on the ECO'd final database, none a fault
+   * - r24 (no record)
+     - working tree between c6c63e4 and 1ea08ce (the load repair alone)
+     - 2
+     - ``make final handoff``; superseded by run r25 before sign-off, and its folder was then partly rebuilt. Its final netlist served the four-state reset check with the flush tag's power-up flops
+     - 52,268
+     - not kept
+     - 0 at 800 ps in the flow's own timing after the ECO stage
+     - 0.0
+     - not signed off
+     - 0
+     - 0 router markers
+   * - :doc:`r25_release_1_4`
+     - 1ea08ce, then 3440bae from the final stage on
+     - 2
+     - ``make signoff`` in a clean clone: the load flush and four-lane repairs on a new layout, the clock root buffers in RVT, SIGNOFF PASS for ``blt`` and ``blt_1250``; every project check passed; release runs passed (release 1.4)
+     - 52,652
+     - 6,612
+     - +0.003 at 800 ps, +88.8 at 888.8 ps (sign-off, SS)
+     - 0.0
+     - +4.55 ps at FF (sign-off)
+     - 0
+     - 0 router markers, 0 judged DRC markers; 617 checker markers on the final database, none a fault
