@@ -110,6 +110,30 @@ invocation took 63 minutes, the release runs' ``record`` check held 18 of 18
 figures to the rows this run wrote, and ``lock`` found the locked files
 unchanged.
 
+Report excerpts
+---------------
+
+From this run's databases and sign-off folders (commit 3440bae), worst
+setup paths at 800 ps at SS and worst hold paths at FF (slack in ns,
+endpoint, startpoint), the congestion after global route, and the
+placement, keep-out and Vt checks on the final database::
+
+   setup  0.000003  u_blit.u_gather_east.taps[87]$_DFF_P_/D          u_blit.u_group_pipe.select_2[8]$_DFF_P_/QN
+   setup  0.000538  u_blit.u_gather_east.taps[28]$_DFF_P_/D          u_blit.u_group_pipe.select_2[0]$_DFF_P_/QN
+   setup  0.002615  u_control.u_store.u_beats.u_head_gate.u_icg/ENA  st_ready
+   setup  0.002675  u_blit.u_merge.g_pipe[1].data[13]$_DFF_P_/D      u_blit.u_arbiter.read_select[0]$_SDFF_PN0_/QN
+   hold   0.004553  u_control.u_load.u_beats.entry[99]$_DFF_P_/D     ld_data[99]
+   hold   0.004634  u_control.u_load.u_beats.entry[111]$_DFF_P_/D    ld_data[111]
+   Global route overflow: 0 (horizontal 0, vertical 0)
+   placement: 57,980 placed cells, 7,951.6 um2 of cells, 11,235.8 um2 of macros, utilisation 49.956% of the core
+   PASS keepout_placement: 24 um hard blockage centered at 88.646 101.574 wanted, found centers {88.646 101.574}
+   PASS keepout_cells: 0 cells inside
+   PASS vt_share: SLVT 4638, LVT 51192, RVT 2150 of 57980 cells: SLVT 8.0% (limit 32.0%)
+
+The layout picture is ``runs/images/final_r25.png``, and the keep-out's
+metal and free tracks are in the generated tables of the integration notes
+(``make keepout-table RUN=r25``).
+
 Unchecked
 ---------
 

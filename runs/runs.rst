@@ -342,7 +342,7 @@ from synthesis, without the eight SRAMs (11,007 um2 by their Liberty).
      - +4.99 ps at FF (sign-off)
      - 0
      - 0 router markers, 0 judged DRC markers; 612 checker markers on the ECO'd final database, none a fault
-   * - r24 (no record)
+   * - :doc:`r24_load_repair_trial`
      - working tree between c6c63e4 and 1ea08ce (the load repair alone)
      - 2
      - ``make final handoff``; superseded by run r25 before sign-off, and its folder was then partly rebuilt. Its final netlist served the four-state reset check with the flush tag's power-up flops
