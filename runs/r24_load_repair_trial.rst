@@ -16,8 +16,8 @@ database. The run was not signed off.
 
 Its final netlist served one check: ``scripts/reset_x.tcl`` with the flush
 tag's flops starting at a random known value passed on it (every control
-output known after reset, the flush request offered at the fifth high edge
-and its beat taken). Later, a ``make reset-x`` in the same checkout found the
+output known after reset, and with ``rst_n`` high from edge 2, the flush
+request moved at edge 7 and its beat was taken at edge 8). Later, a ``make reset-x`` in the same checkout found the
 RTL newer than this run's synthesis and rebuilt the folder up to detailed
 route before it was stopped, so the folder no longer holds this run's
 earlier stages. Nothing else from this run is used.
